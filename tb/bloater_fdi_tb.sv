@@ -1715,6 +1715,99 @@ module bloater_fdi_tb;
     repeat (4) @(posedge clk_ring);
   endtask
 
+  // One-cell symbols
+  localparam int TINY_TRIALS = 17;
+  localparam int TINY_HELD = 32;
+
+  task automatic push_tiny(input int idle, input bit subframe, input bit last, input logic [31:0] value);
+    set_expected(0, built[0]++, {last, 1'b1, value});
+    expected_count[0] = built[0];
+    if (idle > 0) cell_queue.push_back({4'd4, 28'd0, 32'(idle)});
+    cell_queue.push_back({4'd0, 8'd0, 10'd0, subframe, 1'b1, 6'd0, 2'd0, value});
+    while (cell_queue.size() > 4) @(posedge clk_cell);
+  endtask
+
+  task automatic wait_tiny_output();
+    wait_input_done();
+    while (received[0] < built[0]) @(posedge clk_cell);
+  endtask
+
+  task automatic program_tiny(input int symbols, input int size);
+    for (int e = 1; e < map_entries; e++) ring_write(map_address(e, 3), 32'h0, STATUS_OK);
+    ring_write(map_address(0, 0), 0, STATUS_OK);
+    ring_write(map_address(0, 1), 32'(size), STATUS_OK);
+    ring_write(map_address(0, 2), 0, STATUS_OK);
+    ring_write(map_address(0, 3), 32'hC000_0001, STATUS_OK);
+    ring_write(REG_PROFILE_SYMBOLS, 32'(symbols), STATUS_OK);
+    ring_write(REG_PROFILE_CELLS, 1, STATUS_OK);
+    ring_write(REG_PROFILE_FIRST_CELLS, 1, STATUS_OK);
+    ring_write(REG_PROFILE_LAST_CELLS, 1, STATUS_OK);
+    ring_write(REG_COMMAND, 32'h0000_0001, STATUS_OK);
+    for (int k = 0; k < 4; k++) begin
+      built[k] = 0;
+      expected_count[k] = 0;
+    end
+    start_case_counts();
+  endtask
+
+  // In a subframe of one one-cell pair, the odd cell is read soon after its write, as the
+  // last read of the only stored symbol. The first trial measures the odd cell's time from
+  // the input to pipe 0, and the later trials offer the next subframe's first cell 6 to 21
+  // cycles less than that after the odd cell, so that some of them place it in the cycle
+  // of that read.
+  task automatic test_tiny_pairs();
+    longint odd_in;
+    longint delay;
+    longint idle;
+    program_tiny(2, 2);
+    push_tiny(0, 1'b1, 1'b0, 32'h7200_0000);
+    delay = 0;
+    for (int t = 0; t < TINY_TRIALS; t++) begin
+      wait_tiny_output();
+      push_tiny(0, 1'b0, 1'b1, 32'h7200_0001 + 32'(2 * t));
+      wait_input_done();
+      odd_in = in_last;
+      idle = 0;
+      if (t == 0) begin
+        wait_tiny_output();
+        delay = pipe_last[0] - odd_in;
+      end else begin
+        idle = odd_in + delay - longint'(5 + t) - cell_cycle;
+      end
+      push_tiny(int'(idle), 1'b1, 1'b0, 32'h7200_0002 + 32'(2 * t));
+    end
+    wait_expected();
+    ring_read_check(REG_STATUS, STATUS_PROFILE_ACTIVE);
+    $display("one-cell pairs: odd cell at pipe 0 %0d cycles after the input, pipe cells %0d", delay, received[0]);
+  endtask
+
+  // With pipe 0 stopped, one-cell symbols fill the descriptor queue long before the
+  // memory, and the input must stop
+  task automatic test_tiny_held();
+    int quiet;
+    program_tiny(TINY_HELD, TINY_HELD);
+    #(CELL_DRIVE);
+    sink_mode[0] = 2;
+    fork
+      for (int s = 0; s < TINY_HELD; s++) push_tiny(0, s == 0, s == TINY_HELD - 1, 32'h7300_0000 + 32'(s));
+      begin
+        // An odd write waits up to 4,096 cycles for its address in the stream
+        quiet = 0;
+        while (quiet < 6000) begin
+          @(posedge clk_cell);
+          if (in_transfer_now) quiet = 0;
+          else quiet++;
+        end
+        $display("one-cell symbols: %0d of %0d input cells taken with pipe 0 stopped", in_count, TINY_HELD);
+        if (in_count >= longint'(TINY_HELD)) fail("the input never stopped while pipe 0 was stopped");
+        #(CELL_DRIVE);
+        sink_mode[0] = 0;
+      end
+    join
+    wait_expected();
+    ring_read_check(REG_STATUS, STATUS_PROFILE_ACTIVE);
+  endtask
+
   // Main
   initial begin : main
     real seconds;
@@ -1766,11 +1859,21 @@ module bloater_fdi_tb;
 
     case (test_name)
       "workload": test_workload(case_name);
-      "pair_unequal", "gaps", "map_switch": begin
+      "pair_unequal", "map_switch": begin
         load_case(case_name);
         run_case(case_name);
       end
-      "sink_stop": test_sink_stop(case_name);
+      "gaps": begin
+        load_case(case_name);
+        run_case(case_name);
+        cell_reset_quiet();
+        test_tiny_pairs();
+      end
+      "sink_stop": begin
+        test_sink_stop(case_name);
+        cell_reset_quiet();
+        test_tiny_held();
+      end
       "early_close_32k", "fall_32k_8k": test_stall(case_name);
       "reset_cell": test_reset_cell(case_name);
       "reset_ring": test_reset_ring(case_name);
