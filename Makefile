@@ -19,7 +19,7 @@ ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/bloater_fdi/base
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(ORFS_WORK) VERILOG_FILES="$(RTL)"
 OPENROAD := openroad -no_init -no_splash -exit -threads 8
 
-.PHONY: all synth floorplan pdn place-global place cts grt route final ci ci-flow check-floorplan check-floorplan-fails pictures doc-picture FORCE
+.PHONY: all synth floorplan pdn place-global place cts grt route final views signoff power-sources check-targets check-topmetal2 check-targets-fails scan-shift scan-shift-fails reset-x reset-x-synth reset-x-fails ci ci-flow check-floorplan check-floorplan-fails pictures doc-picture FORCE
 all: place
 FORCE:
 
@@ -84,7 +84,7 @@ $(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.stamp
 pdn: $(FLOW_DIR)/pdn.odb
 
 # Global placement, with the unit fences, the scan stitch and design repair
-PLACE_INPUTS := $(FLOW_DIR)/pdn.stamp $(SCRIPTS)/place.tcl $(SCRIPTS)/util.tcl $(SCRIPTS)/settings.tcl $(SCRIPTS)/scan_insert.tcl $(FUNC_SDC)
+PLACE_INPUTS := $(FLOW_DIR)/pdn.stamp $(SCRIPTS)/place.tcl $(SCRIPTS)/util.tcl $(SCRIPTS)/settings.tcl $(SCRIPTS)/scan_insert.tcl $(SCRIPTS)/rc.tcl $(FUNC_SDC)
 
 $(FLOW_DIR)/place_global.stamp: $(FLOW_DIR)/pdn.odb FORCE
 	$(call stamp,$(PLACE_INPUTS))
@@ -149,6 +149,20 @@ $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.stamp
 
 final: $(FLOW_DIR)/final.odb
 
+# Hand-off views
+HANDOFF ?= $(CURDIR)/build/handoff
+
+views: $(FLOW_DIR)/final.odb
+	mkdir -p $(HANDOFF)
+	VIEW=layout HANDOFF_DIR=$(HANDOFF) $(OPENROAD) -log $(HANDOFF)/layout.log $(SCRIPTS)/views.tcl
+	grep -q '^\*C_UNIT 1 PF' $(HANDOFF)/bloater_fdi_typ.spef
+	sed 's/^\*C_UNIT 1 PF/*C_UNIT 1.12 PF/' $(HANDOFF)/bloater_fdi_typ.spef > $(HANDOFF)/bloater_fdi_slow.spef
+	sed 's/^\*C_UNIT 1 PF/*C_UNIT 0.88 PF/' $(HANDOFF)/bloater_fdi_typ.spef > $(HANDOFF)/bloater_fdi_fast.spef
+	for view in slow fast; do \
+	    VIEW=$$view HANDOFF_DIR=$(HANDOFF) $(OPENROAD) -log $(HANDOFF)/$$view.log $(SCRIPTS)/views.tcl; \
+	done
+	cp $(FLOW_DIR)/final.gds $(HANDOFF)/bloater_fdi.gds
+
 # CI gate through global placement
 # Fails on an unconstrained endpoint, an SDC name that matches nothing, an
 # illegal macro or an unconnected supply.
@@ -176,6 +190,108 @@ check-floorplan-fails: $(CHECK_DB)
 	fi
 	grep "^FAIL" $(FLOW_DIR)/check_floorplan_damaged.log
 
+# Targets that the sign-off command does not measure, on the final layout
+# (TARGETS_DB=$(FLOW_DIR)/grt.odb reads the globally routed one)
+TARGETS_DB ?= $(FLOW_DIR)/final.odb
+TARGETS_LOGS ?= $(FLOW_DIR)
+CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads 2
+
+check-targets: $(TARGETS_DB) $(FLOW_DIR)/floorplan.odb
+	CHECK_DB=$< START_DB=$(FLOW_DIR)/floorplan.odb $(CHECK_OPENROAD) \
+	    -log $(TARGETS_LOGS)/check_targets.log $(CURDIR)/scripts/check_targets.tcl
+
+check-topmetal2: $(FLOW_DIR)/final.odb
+	$(PYTHON_EXE) $(CURDIR)/scripts/check_topmetal2.py $(FLOW_DIR)/final.gds | tee $(TARGETS_LOGS)/check_topmetal2.log
+
+# Every line of both checks must fail on spoiled inputs.
+check-targets-fails: $(TARGETS_DB) $(FLOW_DIR)/floorplan.odb
+	if CHECK_DB=$< START_DB=$(FLOW_DIR)/floorplan.odb CHECK_DAMAGE=$(CURDIR)/tests/cases/targets_damage.tcl \
+	        $(CHECK_OPENROAD) -log $(TARGETS_LOGS)/check_targets_damaged.log $(CURDIR)/scripts/check_targets.tcl; then \
+	    echo "FAIL: the targets check passed a spoiled layout"; exit 1; \
+	fi
+	if grep '^pass:' $(TARGETS_LOGS)/check_targets_damaged.log; then \
+	    echo "FAIL: a line of the targets check passed a spoiled layout"; exit 1; \
+	fi
+	grep '^FAIL:' $(TARGETS_LOGS)/check_targets_damaged.log
+	$(PYTHON_EXE) $(CURDIR)/tests/cases/topmetal2_damage.py $(TARGETS_LOGS)/topmetal2_damaged.gds
+	if $(PYTHON_EXE) $(CURDIR)/scripts/check_topmetal2.py $(TARGETS_LOGS)/topmetal2_damaged.gds \
+	        > $(TARGETS_LOGS)/check_topmetal2_damaged.log; then \
+	    echo "FAIL: the TopMetal2 check passed a spoiled GDS"; exit 1; \
+	fi
+	grep '^FAIL: nothing on TopMetal2' $(TARGETS_LOGS)/check_topmetal2_damaged.log
+	grep '^FAIL: TM2.bR: 2 places' $(TARGETS_LOGS)/check_topmetal2_damaged.log
+
+# Scan shift through every chain, and on copies with a spoiled chain
+scan-shift: $(FLOW_DIR)/final.odb
+	python3 scripts/scan_shift.py $(FLOW_DIR)/final.v
+
+scan-shift-fails: $(FLOW_DIR)/final.odb
+	mkdir -p build/scan
+	for mode in cut reset; do \
+	    python3 tests/cases/scan_spoil.py $$mode $(FLOW_DIR)/final.v build/scan/spoiled_$$mode.v; \
+	    if python3 scripts/scan_shift.py build/scan/spoiled_$$mode.v > build/scan/spoiled_$$mode.log; then \
+	        echo "FAIL: the scan shift check passed a chain spoiled by $$mode"; exit 1; \
+	    fi; \
+	    tail -n 1 build/scan/spoiled_$$mode.log | grep -x "SCAN FAIL"; \
+	done
+
+# No control output unknown after the resets, in four-state simulation
+reset-x-synth: $(FLOW_DIR)/synth.odb
+	python3 scripts/reset_x.py $(FLOW_DIR)/synth.v
+
+reset-x: reset-x-synth $(FLOW_DIR)/final.odb
+	python3 scripts/reset_x.py --models liberty $(FLOW_DIR)/final.v
+
+reset-x-fails: $(FLOW_DIR)/synth.odb
+	mkdir -p build/xsim
+	python3 tests/cases/reset_x_spoil.py $(FLOW_DIR)/synth.v build/xsim/spoiled_synth.v
+	if python3 scripts/reset_x.py build/xsim/spoiled_synth.v > build/xsim/spoiled_synth.log; then \
+	    echo "FAIL: the reset check passed a control output that is never reset"; exit 1; \
+	fi
+	tail -n 1 build/xsim/spoiled_synth.log | grep -x "X FAIL"
+
+# Feed points of the IR analysis
+# The committed list follows the power grid. After a grid change, run
+# make power-sources and commit signoff/bloater_fdi.power.toml.
+POWER_SOURCES := $(CURDIR)/build/power/sources.toml
+
+$(POWER_SOURCES): $(FLOW_DIR)/final.odb $(CURDIR)/scripts/power_sources.tcl
+	@mkdir -p $(dir $@)
+	SOURCES_DB=$< SOURCES_OUT=$@ $(CHECK_OPENROAD) -log $(dir $@)/power_sources.log $(CURDIR)/scripts/power_sources.tcl
+
+power-sources: $(POWER_SOURCES)
+	cp $< signoff/bloater_fdi.power.toml
+
+# Sign-off
+# Rebuilds what is out of date up to the GDS and the hand-off views, then
+# runs the sign-off command and the project's own checks. Every step runs
+# and is counted, and the target fails at the end if one failed.
+SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_LOGS := $(CURDIR)/build/signoff/own
+
+signoff: $(FLOW_DIR)/final.odb views $(POWER_SOURCES)
+	@mkdir -p $(SIGNOFF_LOGS); passed=0; failed=0; \
+	run() { \
+	    name=$$1; shift; start=$$(date +%s); \
+	    if "$$@" > $(SIGNOFF_LOGS)/$$name.log 2>&1; then \
+	        passed=$$((passed + 1)); verdict=pass; \
+	    else \
+	        failed=$$((failed + 1)); verdict=FAIL; tail -n 15 $(SIGNOFF_LOGS)/$$name.log; \
+	    fi; \
+	    echo "$$verdict: $$name ($$(( $$(date +%s) - start )) s)"; \
+	}; \
+	run power-sources cmp $(POWER_SOURCES) signoff/bloater_fdi.power.toml; \
+	run signoff $(SIGNOFF) --out $(SIGNOFF_OUT); \
+	run targets $(MAKE) --no-print-directory check-targets TARGETS_LOGS=$(SIGNOFF_LOGS); \
+	run topmetal2 $(MAKE) --no-print-directory check-topmetal2 TARGETS_LOGS=$(SIGNOFF_LOGS); \
+	run targets-fails $(MAKE) --no-print-directory check-targets-fails TARGETS_LOGS=$(SIGNOFF_LOGS); \
+	run scan-shift $(MAKE) --no-print-directory scan-shift; \
+	run scan-shift-fails $(MAKE) --no-print-directory scan-shift-fails; \
+	run reset-x $(MAKE) --no-print-directory reset-x; \
+	run reset-x-fails $(MAKE) --no-print-directory reset-x-fails; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 # Continuous integration
 # Every step runs, whatever the one before gave, and is counted. Each step's
 # output goes to build/ci/STEP.log, and the last line is the tally.
@@ -199,6 +315,8 @@ ci:
 	run early $(SIGNOFF) --early $(FLOW_DIR)/place_global.odb --out build/signoff/early; \
 	run floorplan $(MAKE) --no-print-directory check-floorplan CHECK_STAGE=place_global; \
 	run floorplan-fails $(MAKE) --no-print-directory check-floorplan-fails CHECK_STAGE=place_global; \
+	run reset-x $(MAKE) --no-print-directory reset-x-synth; \
+	run reset-x-fails $(MAKE) --no-print-directory reset-x-fails; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -212,7 +330,7 @@ $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def $(SCRIPTS)/picture.py
 	$(PYTHON_EXE) $(SCRIPTS)/picture.py $< $@ $(if $(filter place,$*),Metal1,TopMetal1,Metal5,Metal4)
 
-# The README's picture of the placed block, committed with this rule
-doc-picture: $(FLOW_DIR)/place.def $(SCRIPTS)/picture.py
+# The README's picture of the routed block, committed with this rule
+doc-picture: $(FLOW_DIR)/final.odb $(SCRIPTS)/picture.py
 	mkdir -p doc/images
-	PICTURE_WIDTH=1200 $(PYTHON_EXE) $(SCRIPTS)/picture.py $< doc/images/placed.png Metal1
+	PICTURE_WIDTH=1200 $(PYTHON_EXE) $(SCRIPTS)/picture.py $(FLOW_DIR)/final.def doc/images/routed.png Metal2,Metal3,Metal4,Metal5

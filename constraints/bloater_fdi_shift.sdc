@@ -31,6 +31,10 @@ set_case_analysis 1 [get_ports test_mode]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
+# Fanout
+# The libraries' limit of 8, stated here so that repair holds the nets to it.
+set_max_fanout 8 [current_design]
+
 source /opt/signoff/sdc.tcl
 
 # Scan chains 0 to 6 on clk_cell

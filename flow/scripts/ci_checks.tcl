@@ -6,7 +6,7 @@ read_db $::env(CHECK_DB)
 read_corners
 set sdc [expr {$::env(MODE) eq "shift" ? $::env(SHIFT_SDC) : $::env(FUNC_SDC)}]
 read_sdc $sdc
-source $platform/setRC.tcl
+source $::env(SCRIPTS)/rc.tcl
 estimate_parasitics -placement
 
 set failures 0

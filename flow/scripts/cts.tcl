@@ -6,7 +6,7 @@ source $::env(SCRIPTS)/settings.tcl
 read_db $::env(FLOW_DIR)/place.odb
 read_corners
 read_sdc $::env(FUNC_SDC)
-source $platform/setRC.tcl
+source $::env(SCRIPTS)/rc.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set block [ord::get_db_block]
@@ -36,6 +36,57 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -distance_between_buffers $clock_buffer_distance \
     -balance_levels -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+
+# Clock buffers over the fanout limit
+# Below some clock gates the builder hangs 16 leaf buffers on one buffer,
+# twice the libraries' limit. Each such buffer gets clones on the same input
+# net, and its loads are shared out among them by position, so the branch
+# keeps its depth.
+proc split_clock_fanout {limit} {
+    set block [ord::get_db_block]
+    set clones 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]] && ![string match delaybuf_* [$inst getName]]} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL"} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] ok x y
+                lappend loads [list $iterm $x]
+            }
+        }
+        if {[llength $loads] <= $limit} continue
+        set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+        set size [expr {([llength $loads] + $groups - 1) / $groups}]
+        set loads [lsort -integer -index 1 $loads]
+        set input [[$inst findITerm A] getNet]
+        for {set group 1} {$group < $groups} {incr group} {
+            set name [$inst getName]_clone_$group
+            set clone [odb::dbInst_create $block [$inst getMaster] $name]
+            set clone_net [odb::dbNet_create $block $name]
+            $clone_net setSigType CLOCK
+            [$clone findITerm A] connect $input
+            [$clone findITerm X] connect $clone_net
+            set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+            set sum_x 0
+            set sum_y 0
+            foreach member $members {
+                set iterm [lindex $member 0]
+                lassign [$iterm getAvgXY] ok x y
+                incr sum_x $x
+                incr sum_y $y
+                $iterm disconnect
+                $iterm connect $clone_net
+            }
+            $clone setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+            $clone setPlacementStatus PLACED
+            incr clones
+        }
+    }
+    puts "clock buffer clones for the fanout limit: $clones"
+}
+split_clock_fanout 8
 
 # Propagated clocks
 # The SDC again, now with the port budgets taken from the built tree. The

@@ -7,7 +7,7 @@ source $::env(SCRIPTS)/scan_insert.tcl
 read_db $::env(FLOW_DIR)/pdn.odb
 read_corners
 read_sdc $::env(FUNC_SDC)
-source $platform/setRC.tcl
+source $::env(SCRIPTS)/rc.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 

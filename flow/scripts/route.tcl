@@ -8,7 +8,7 @@ read_db $::env(FLOW_DIR)/[expr {$stage eq "global" ? "cts" : "grt"}].odb
 read_corners
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
-source $platform/setRC.tcl
+source $::env(SCRIPTS)/rc.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Layers
@@ -94,21 +94,11 @@ if {$stage eq "global"} {
     global_route -congestion_iterations 100 \
         -congestion_report_file $::env(FLOW_DIR)/grt_congestion.rpt -verbose
 
-    # Timing repair on the global routes
-    # With the routed clock nets the tree's arrivals move by up to a
-    # nanosecond from the estimate at the tree, which broke hold on scan
-    # paths by up to 0.39 ns, so setup and hold are repaired again here.
-    estimate_parasitics -global_routing
-    repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes $cts_setup_passes
-    repair_timing -hold -hold_margin $cts_hold_margin -allow_setup_violations
-    global_route -start_incremental
-    legalize_repaired
-    global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/grt_congestion_repaired.rpt
-
     # Channel fences off
     # The legalizer keeps every cell that is not in a fence's group out of
-    # the fence, which stops the diodes that antenna repair puts beside the
-    # channel cells (DPL-0036). Placement is final here, so the fences go.
+    # the fence, which stopped the buffers of long nets through a channel and
+    # the diodes of antenna repair (DPL-0036). Placement is final here, so
+    # the fences go before the repairs.
     foreach group [$block getGroups] {
         set region [$group getRegion]
         odb::dbGroup_destroy $group
@@ -116,6 +106,24 @@ if {$stage eq "global"} {
             odb::dbRegion_destroy $region
         }
     }
+
+    # Repair on the global routes
+    # With the routed clock nets the tree's arrivals move by up to a
+    # nanosecond from the estimate at the tree, which broke hold on scan
+    # paths by up to 0.39 ns, so setup and hold are repaired again here.
+    # Routed lengths also show the long nets that placement underestimated,
+    # so slew, capacitance and fanout are repaired first.
+    estimate_parasitics -global_routing
+    repair_design
+    global_route -start_incremental
+    legalize_repaired
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes $cts_setup_passes
+    repair_timing -hold -hold_margin $cts_hold_margin -allow_setup_violations
+    global_route -start_incremental
+    legalize_repaired
+    global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/grt_congestion_repaired.rpt
 
     # Antennas
     # The repair places its diodes and reroutes their nets itself.

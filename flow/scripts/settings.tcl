@@ -57,5 +57,5 @@ set cts_hold_margin 0.08
 # made at the floorplan.
 set min_route_layer Metal2
 set route_adjustments {Metal2 0.4 Metal3 0.45 Metal4 0.0 Metal5 0.1}
-set antenna_rounds 3
+set antenna_rounds 5
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -162,17 +162,62 @@ proc module_cells {modules patterns} {
 
 # Legalizes after a repair. Repair puts buffers along their nets, also over
 # the SRAMs and between their backs, up to 780 um from the nearest free row.
-# Each such cell is moved straight down to just below the macro row, so the
-# legalizer only has a short way to go. A new cell that lands inside a fence
+# A cell over an SRAM near its pin edge goes sideways into the channel, since
+# it usually drives or reads those pins. Any other cell over the macro row
+# outside the channels is moved straight down to just below the row, so the
+# legalizer only has a short way to go. A cell that then lies inside a fence
 # serves that fence's own nets and joins its group, since the legalizer would
 # otherwise push it out.
 proc legalize_repaired {} {
     global macro_halo row_height
     set block [ord::get_db_block]
     set banks [sram_banks]
+    set halo [um $macro_halo]
     set row_bottom [tcl::mathfunc::min {*}[lmap inst $banks {[$inst getBBox] yMin}]]
     set row_west [tcl::mathfunc::min {*}[lmap inst $banks {[$inst getBBox] xMin}]]
     set landing [expr {$row_bottom - [um [expr {$macro_halo + 2 * $row_height}]]}]
+    set pin_edge_reach [um 100]
+
+    # Channels between the pairs' pin edges
+    set channels {}
+    foreach {even odd} $banks {
+        lappend channels [list [expr {[[$even getBBox] xMax] + $halo}] [expr {[[$odd getBBox] xMin] - $halo}]]
+    }
+
+    set sideways 0
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL" || ![$inst isPlaced] || [$inst isFixed]} continue
+        set box [$inst getBBox]
+        if {[$box yMax] <= $row_bottom - $halo} continue
+        if {[$box xMax] < $row_west - $halo} continue
+        set in_channel 0
+        foreach channel $channels {
+            lassign $channel west east
+            if {[$box xMin] >= $west && [$box xMax] <= $east} {
+                set in_channel 1
+            }
+        }
+        if {$in_channel} continue
+
+        set x ""
+        foreach bank $banks {
+            set macro [$bank getBBox]
+            if {[$box xMax] <= [$macro xMin] - $halo || [$box xMin] >= [$macro xMax] + $halo} continue
+            if {[$bank getOrient] eq "R90" && [$macro xMax] - [$box xMin] < $pin_edge_reach} {
+                set x [expr {[$macro xMax] + $halo}]
+            } elseif {[$bank getOrient] eq "R270" && [$box xMax] - [$macro xMin] < $pin_edge_reach} {
+                set x [expr {[$macro xMin] - $halo - [$box getDX]}]
+            }
+        }
+        if {$x ne ""} {
+            $inst setLocation $x [$box yMin]
+            incr sideways
+        } else {
+            $inst setLocation [$box xMin] $landing
+            incr moved
+        }
+    }
 
     set joined 0
     foreach group [$block getGroups] {
@@ -191,17 +236,7 @@ proc legalize_repaired {} {
             }
         }
     }
-
-    set moved 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL" || ![$inst isPlaced] || [$inst isFixed]} continue
-        set box [$inst getBBox]
-        if {[$box yMax] <= $row_bottom - [um $macro_halo]} continue
-        if {[$box xMax] < $row_west - [um $macro_halo]} continue
-        $inst setLocation [$box xMin] $landing
-        incr moved
-    }
-    puts "cells that joined a fence: $joined, cells moved off the macro row: $moved"
+    puts "cells moved into a channel: $sideways, moved off the macro row: $moved, joined a fence: $joined"
 
     detailed_placement -max_displacement {1000 500}
 }
