@@ -19,7 +19,7 @@ ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/bloater_fdi/base
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(ORFS_WORK) VERILOG_FILES="$(RTL)"
 OPENROAD := openroad -no_init -no_splash -exit -threads 8
 
-.PHONY: all synth floorplan pdn place-global place cts grt route final views signoff power-sources check-targets check-topmetal2 check-targets-fails scan-shift scan-shift-fails reset-x reset-x-synth reset-x-fails ci ci-flow check-floorplan check-floorplan-fails pictures doc-picture FORCE
+.PHONY: all synth floorplan pdn place-global place cts grt route fix final views signoff power-sources check-targets check-topmetal2 check-targets-fails scan-shift scan-shift-fails reset-x reset-x-synth reset-x-fails ci ci-flow check-floorplan check-floorplan-fails pictures doc-picture FORCE
 all: place
 FORCE:
 
@@ -138,10 +138,22 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.stamp
 
 route: $(FLOW_DIR)/route.odb
 
-# Final database, netlist, DEF and GDS
-FINAL_INPUTS := $(FLOW_DIR)/route.stamp $(SCRIPTS)/final.tcl
+# Timing fix on extracted parasitics
+FIX_INPUTS := $(FLOW_DIR)/route.stamp $(SCRIPTS)/fix.tcl $(FUNC_SDC)
 
-$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/route.odb FORCE
+$(FLOW_DIR)/fix.stamp: $(FLOW_DIR)/route.odb FORCE
+	$(call stamp,$(FIX_INPUTS))
+
+$(FLOW_DIR)/fix.odb: $(FLOW_DIR)/fix.stamp
+	FIX_STEP=extract $(OPENROAD) -log $(FLOW_DIR)/fix_extract.log $(SCRIPTS)/fix.tcl
+	FIX_STEP=repair $(OPENROAD) -log $(FLOW_DIR)/fix.log $(SCRIPTS)/fix.tcl
+
+fix: $(FLOW_DIR)/fix.odb
+
+# Final database, netlist, DEF and GDS
+FINAL_INPUTS := $(FLOW_DIR)/fix.stamp $(SCRIPTS)/final.tcl
+
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/fix.odb FORCE
 	$(call stamp,$(FINAL_INPUTS))
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.stamp

@@ -1012,7 +1012,11 @@ against the model.
        the profile
      - cells match, status bits set
    * - ``gaps``
-     - ``in_valid`` low for 100 cycles after odd cell 500, sinks always ready
+     - ``in_valid`` low for 100 cycles after odd cell 500, sinks always ready.
+       Then subframes of one pair of one-cell 8K symbols, where the next
+       subframe's first cell follows the odd cell by its measured time to
+       pipe 0 less 6 to 21 cycles, so that a placement meets the last read of
+       the only stored symbol
      - cells match
    * - ``map_switch``
      - a committed map with an entry moved to another pipe and an entry
@@ -1020,8 +1024,10 @@ against the model.
        while ``COMMIT_PENDING``
      - cells match, writes refused
    * - ``sink_stop``
-     - one sink stopped while the others are ready
-     - no cell lost or reordered, stall as the stall rule says
+     - one sink stopped while the others are ready. Then 32 one-cell 8K
+       symbols with pipe 0 stopped, which fill the descriptor queue
+     - no cell lost or reordered, stall as the stall rule says, and the input
+       stops before the last cell
    * - ``early_close_32k``
      - a 32K subframe ending on a lone symbol of 27,000 cells, next symbol of
        27,000

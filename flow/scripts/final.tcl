@@ -3,7 +3,7 @@
 source $::env(SCRIPTS)/util.tcl
 source $::env(SCRIPTS)/settings.tcl
 
-read_db $::env(FLOW_DIR)/route.odb
+read_db $::env(FLOW_DIR)/fix.odb
 read_corners
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)

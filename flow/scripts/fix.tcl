@@ -1,0 +1,166 @@
+# Timing fix on the routed block, with extracted parasitics
+
+source $::env(SCRIPTS)/util.tcl
+source $::env(SCRIPTS)/settings.tcl
+
+read_db $::env(FLOW_DIR)/route.odb
+read_corners
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+source $::env(SCRIPTS)/rc.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set block [ord::get_db_block]
+set_routing_layers -signal $min_route_layer-$max_signal_layer -clock $min_route_layer-$max_signal_layer
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Clock buffer clones
+# The tree stage gives each clone's net the name of the clone itself. The
+# SPEF name map then holds one name for an instance and a net, and sign-off
+# found no parasitics on those nets, so the nets take clknet names.
+set renamed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf_*_clone_* $name]} continue
+    set net [[$inst findITerm X] getNet]
+    if {[$net getName] ne $name} continue
+    $net rename [string map {clkbuf_ clknet_} $name]
+    incr renamed
+}
+puts "clock buffer clones renamed: $renamed"
+
+# Metal5 strap vias
+# The power grid stage puts a 3 x 2 TopVia1 array where each Metal5 strap
+# crosses a TopMetal1 strap, but the rail's own via stack from Metal1 to
+# TopMetal1 already stands there, half a pitch off. The two merge into cuts
+# that break TV1.a and TV1.b (43,760 markers in run 006), so the arrays go.
+# The straps stay joined to TopMetal1 through the rail stacks they lie on.
+if {$::env(FIX_STEP) eq "repair"} {
+    set removed 0
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] && [$box getBlockVia] ne "NULL" && [[$box getBlockVia] getName] eq "strap_via_m5_tm1"} {
+                    odb::dbSBox_destroy $box
+                    incr removed
+                }
+            }
+        }
+    }
+    puts "strap via arrays removed: $removed"
+}
+
+# Parasitics as sign-off extracts them
+# Extraction drops the router's patches, after which detailed routing stops
+# on non-orthogonal wires (DRT-1010), so it runs in a session of its own. The
+# kit's rules have one corner, so the slow and fast corners read the nominal
+# extraction with the capacitance unit scaled by 1.12 and 0.88.
+set spef $::env(FLOW_DIR)/fix_extracted
+if {$::env(FIX_STEP) eq "extract"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef.spef
+    exit
+}
+foreach {corner scale} {slow 1.12 fast 0.88} {
+    set in [open $spef.spef]
+    set out [open ${spef}_$corner.spef w]
+    while {[gets $in line] >= 0} {
+        if {$line eq "*C_UNIT 1 PF"} {
+            set line "*C_UNIT $scale PF"
+        }
+        puts $out $line
+    }
+    close $in
+    close $out
+    read_spef -corner $corner ${spef}_$corner.spef
+}
+report_path_groups $::env(FLOW_DIR)/fix_before_timing.rpt
+
+
+# Repair
+# The shift paths are repaired too, with the enable free as in the stages
+# before. With the placed cells locked, the legalizer found no site for 28
+# new hold buffers, so neighbours may move and their nets are rerouted too.
+unset_case_analysis [get_ports scan_en]
+global_route -start_incremental
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Port buffers
+# Sign-off wants a buffer at every port that switches, and the flow
+# buffered only the ports whose nets repair split.
+buffer_ports -inputs -outputs
+
+# Slew, capacitance and fanout
+# The flow repairs at the slow and fast corners only, and the SRAM pins'
+# slew limits at the typical corner lie lower against them, so slew gets a
+# margin here.
+repair_design -slew_margin 30 -cap_margin 10
+
+# Setup and hold
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 4
+repair_timing -hold -hold_margin 0.02 -allow_setup_violations
+
+# New cells into the core
+# Hold repair puts the buffers of input ports at the pins, outside the rows.
+set core [$block getCoreArea]
+set clamped 0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set box [$inst getBBox]
+    set x [expr {max([$core xMin], min([$box xMin], [$core xMax] - [$box getDX]))}]
+    set y [expr {max([$core yMin], min([$box yMin], [$core yMax] - [$box getDY]))}]
+    if {$x != [$box xMin] || $y != [$box yMin]} {
+        $inst setLocation $x $y
+        incr clamped
+    }
+}
+puts "new cells moved into the core: $clamped"
+legalize_repaired
+
+# Nets to reroute
+# Every net on a new, resized or moved cell loses its wires, and detailed
+# routing connects them again around the existing routing.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set changed [$net getName] $net
+        }
+    }
+}
+puts "cells added: [expr {[llength [$block getInsts]] - [dict size $before]}], nets to reroute: [dict size $changed]"
+dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+
+# Route the changed nets
+global_route -end_incremental
+filler_placement $fill_cells
+global_connect
+detailed_route -output_drc $::env(FLOW_DIR)/fix_drc.rpt -drc_report_iter_step 5 -verbose 1
+
+# Antennas of the rerouted nets
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $::env(FLOW_DIR)/fix_drc.rpt -drc_report_iter_step 5 -verbose 1
+    incr rounds
+}
+check_antennas -report_file $::env(FLOW_DIR)/fix_antennas.rpt
+
+stage_done fix
