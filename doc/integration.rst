@@ -5,8 +5,8 @@ Bloater-FDI is one flat hard block, about 5.98 mm by 1.52 mm, placed with its
 north edge against the equalizer and its south edge against the time
 deinterleaver. These notes list what the chip must provide and what it may
 rely on. The ports, registers and their behaviour are defined in the interface
-page (Bloater-FDI interface), and the figures here come from the trial netlist
-(run 003) until the block is signed off.
+page (Bloater-FDI interface), and the figures here come from run 007, the
+first full pass to GDS. The block is not signed off yet (see the README).
 
 Outline and pins
 ----------------
@@ -31,9 +31,10 @@ Outline and pins
      - none
      -
 
-The die is 5,983.68 x 1,515.78 um in the trial netlist and is fixed at RTL
-freeze. Signals use Metal1 to Metal5. Nothing in the block is drawn on
-TopMetal2, which belongs to the chip.
+The die is 5,987.04 x 1,515.78 um and the core 5,966.88 x 1,493.10 um,
+fixed at RTL freeze. Signals use Metal1 to Metal5. Nothing in the block is
+drawn on TopMetal2, which belongs to the chip. Every signal port has its own
+buffer inside the block.
 
 Supplies
 --------
@@ -43,10 +44,13 @@ supply pins are its TopMetal1 stripes, which run north to south as VDD and VSS
 pairs, 4 um wide and 4 um apart, every 75.6 um across the whole core, over the
 SRAMs too. The chip must feed them from TopMetal2 straps that run east to west
 across the block, with vias at every crossing. The block's static IR drop
-analysis assumes such straps at a pitch of 151.2 um, fed at each crossing, and
-the block's share of the drop limit is half of the 3% per rail, so that the
-chip's grid above may use the other half. The analysis has not yet been run
-on a routed block.
+analysis assumes such straps alternating VDD and VSS 75.6 um apart, so that
+each rail has one every 151.2 um, the first VDD strap 37.8 um above the
+die's south edge, with a via at every crossing (815 feed points a rail,
+listed in ``signoff/bloater_fdi.power.toml``). The block's share of the drop
+limit is half of the 3% per rail, so that the chip's grid above may use the
+other half. In run 007 the block's own static drop at the workload's power
+was 0.04% on VDD (0.48 mV) and 0.14% on VSS (1.65 mV).
 
 Clocks and resets
 -----------------

@@ -1050,42 +1050,43 @@ against the model.
 Figures set at RTL freeze
 -------------------------
 
-RTL freeze has not been declared yet. The right column gives the trial
-netlist's figures (run 003), which replace the estimates until then.
+RTL freeze is declared at commit ff52ab1, the last change to ``rtl/``. From
+then on an RTL change needs a reason from a report, a review or a failing
+test, written in its commit. The right column gives the figures of the
+frozen RTL as run 007 built it to the final layout; the outline is now
+fixed.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - estimate
-     - trial netlist, run 003
+     - frozen RTL, run 007
    * - standard cells before scan, without ABC buffers
      - about 31,000
-     - 38,052 (16 entries, about 1,070 cells an entry)
+     - 38,315 (16 entries, about 1,070 cells an entry)
    * - planned size, corrected
      - about 31,000
      - about 38,000 at MAP_ENTRIES = 16
-   * - cell area before scan
-     - 0.70 mm2
-     - 0.69 mm2
    * - MAP_ENTRIES
      - 32 (16 to 36)
      - 16, the nearest to the estimate (runs/001)
    * - core outline
      - 5,934 x 1,502 um
-     - 5,963.52 x 1,493.10 um (8.904 mm2, 3.99:1)
+     - 5,966.88 x 1,493.10 um (8.909 mm2, 4.00:1)
    * - die outline
      -
-     - 5,983.68 x 1,515.78 um
-   * - utilization at start, after scan and repair
+     - 5,987.04 x 1,515.78 um
+   * - utilization at start, final
      - 52%, about 56%
-     - 51.9%, 55% (before the clock tree)
+     - 51.9%, 56.4% (58,081 cells without fill, and the SRAMs)
    * - flops, scan chain lengths
      - about 9,500, seven cell chains of about 1,350
-     - 8,181, six cell chains of 1,121 and one of 1,115, ring chain of 340
-   * - ECO touch budget (3% of instances)
+     - 8,235, six cell chains of 1,128 and one of 1,127, ring chain of 340
+   * - ECO touch budget (3% of standard-cell instances)
      - about 1,200
-     - about 1,590 (3% of 53,128 placed instances)
+     - 1,742 (3% of 58,081)
    * - power stripe widths and pitches
      -
-     - in flow/scripts/pdn.tcl; IR drop not yet analysed
+     - TopMetal1 pairs 4 um wide every 75.6 um, Metal5 straps 1.8 um wide
+       every 75.6 um (flow/scripts/pdn.tcl); static drop 0.14% on VSS and 0.04% on VDD

@@ -78,5 +78,17 @@ Fixes for the next run
   sideways into the channel, and keeps cells that lie in a channel.
 * The channel fences come off before the repairs at global routing.
 * Up to five antenna rounds after detailed routing, in place of three.
+* The antenna violation that three rounds left on a clock net of bank 0's
+  read registers is covered by the two extra rounds.
 
-DRC ran in the same sign-off run; its result is in the run table.
+DRC
+---
+
+The kit's decks ran on the GDS in the same run. The front-end, well and
+four of the six extra decks found nothing. The back-end deck found 43,760
+markers, all TopVia1 (40,400 TV1.b and 3,360 TV1.a): at each crossing of a
+Metal5 strap with a TopMetal1 strap the grid stage's own 3 x 2 TopVia1
+array lies half a pitch off the rail's via stack, and the cuts merge. The
+front-end extra deck and the latch-up deck were still running after two and
+a half hours when the run was stopped to free the machine, so DRC has no
+verdict for this layout. The fix stage now removes those arrays.

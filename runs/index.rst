@@ -3,7 +3,9 @@ Runs
 
 Each row is one run of the flow on the full block at 11.904 ns. Timing is at
 the slow corner (hold at the fast corner) with the specification's
-uncertainties and 5% derates, from estimated parasitics until routing.
+uncertainties and 5% derates, from estimated parasitics until routing and
+from sign-off after it. ``signoff.csv`` holds the main figures of the last
+recorded sign-off run, as ``signoff run --record`` wrote them.
 
 .. list-table::
    :header-rows: 1
@@ -68,3 +70,23 @@ uncertainties and 5% derates, from estimated parasitics until routing.
      - 0 (router), 3 antenna pins before the last round
      - 56% utilization after the tree
      - clock tree and global routing
+   * - 006
+     - 2e039ed, configuration ab5bf19
+     - final GDS, whole sign-off run (DRC stopped unfinished)
+     - -2.233
+     - -62.97
+     - -0.090
+     - 0
+     - 43,760 TopVia1 markers in the back-end deck; two decks unfinished
+     - 56.6% utilization
+     - first sign-off run: estimates against extraction
+   * - 007
+     - e9b549c
+     - final GDS, whole sign-off run
+     - +0.050
+     - 0
+     - +0.018
+     - 0
+     - not finished; 0 router markers
+     - 56.4% utilization
+     - first full pass with the fitted estimates

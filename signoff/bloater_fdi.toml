@@ -1,6 +1,9 @@
 include = ["signoff/bloater_fdi.limits.toml", "signoff/bloater_fdi.power.toml"]
 design = "design.json"
 
+# The kit's DRC decks take hours on this outline with its fill.
+patience = 4
+
 # The layout under judgement; -D layout=build/flow/grt reads an earlier stage
 [vars]
 layout = "build/flow/final"

@@ -8,56 +8,76 @@ four physical-layer pipes by a pipe map written over a register ring. It is one
 flat block, to be signed off at 84 MHz and then taken to 87.5 MHz by a timing
 ECO on the frozen database.
 
-![Placed block](doc/images/placed.png)
+![Routed block](doc/images/routed.png)
 
-The picture shows the placed block of run 004: the eight SRAMs stand in facing
-pairs along the north edge, with their read registers in the channels between
-the pairs, and the logic sits in the band below.
+The picture shows the routed block of run 007 (signal layers Metal2 to
+Metal5): the eight SRAMs stand in facing pairs along the north edge, with
+their read registers in the channels between the pairs, and the logic sits in
+the band below.
 
 ## Targets and measured results
 
-Figures come from commit ff52ab1 (run 004 and the sign-off checks named in each row); the
-runs are in `runs/`. The block is **not signed off**: detailed routing, extraction and a full
-`signoff run` have not been completed yet, so every layout and sign-off
-target below is still open.
+Figures come from run 007: the flow at commit e9b549c built to the GDS, and
+`signoff run signoff/bloater_fdi.toml` with the configuration that lands with
+the run's record (`runs/007_first_full_pass.rst`, `runs/signoff.csv`). The
+block is **not signed off**. Of the sign-off checks, 25 passed, three
+failed by a pin or a net each (electrical, clocks, parasitics), and DRC had
+not finished when this landed; each of the four stands in `signoff/pending`
+with its figure.
 
-| target (the specification's) | limit | measured | source |
+| target (the specification's) | limit | measured, run 007 | source |
 |---|---|---|---|
-| clk_cell period, base | 11.904 ns (84 MHz) | placement: setup WNS +0.039 ns, hold +0.104 ns (ideal clocks); after clock tree and global routing: setup +0.053 ns, hold -0.016 ns (estimated parasitics) | runs 004, 005 |
+| clk_cell period, base | 11.904 ns (84 MHz), slow corner with OCV, hold also at fast | setup +0.050 ns (func, slow), hold +0.018 ns (func, fast); worst hold at slow +0.145 ns | `signoff` slack |
+| setup and hold, every mode and corner | not negative | func: setup +0.050 / +2.708 / +4.006 ns, hold +0.145 / +0.094 / +0.018 ns; shift: setup +11.723 / +14.625 / +16.248 ns, hold +0.145 / +0.094 / +0.018 ns (slow / typical / fast) | `signoff` slack |
 | clk_cell period, after ECO | 11.428 ns (87.5 MHz) | not started | |
-| clk_ring period | 40 ns | placement: WNS +31.1 ns | run 004 |
-| input rate, sustained workload | at most 2.0 cycles a cell | 2.0000, no input stall | bench `workload` |
-| output rate, sustained workload | at most 2.0 cycles a cell | 0.903 over all pipe transfers (1.985 on pipe 0, which takes every cell) | bench `workload` |
-| read issue to pipe port | at most 5 cycles | 4 (RTL assertion, every bench run) | bench |
-| cells (ceiling) | 62,000 (estimate 31,000) | 38,323 without ABC buffers at MAP_ENTRIES = 16 (about 1,070 an entry) | run 001, run 004 |
-| starting utilization | 52% | 51.9% (55% after placement repair) | run 004 |
-| outline | about 4:1 | core 5,966.88 x 1,493.10 um (4.00:1), die 5,987.04 x 1,515.78 um | run 004 |
-| pins | in_* north west third, pipe* south east third, rest west, none east | as required (floorplan check) | `make check-floorplan` |
-| signal layers | Metal1 to Metal5, nothing on TopMetal2 | as required at placement | `make check-floorplan` |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, control draw passes | `signoff --only mutants` |
-| coverage | 90% lines and branches | passes | `signoff --only coverage` |
-| static IR drop | 3% per rail | not run | |
-| DRC, LVS, antennas | clean | not run | |
-| ECO touch count | at most 3% of cells | not started | |
+| clk_ring period | 40 ns | met in both modes | `signoff` slack |
+| input rate, sustained workload | at most 2.0 cycles a cell | 2.000, no input stall | bench `workload` |
+| output rate, sustained workload | at most 2.0 cycles a cell | 0.926 over all pipe transfers (2.032 on pipe 0, which takes every cell, counted from its first to its last transfer) | bench `workload` |
+| read issue to pipe port | at most 5 cycles | 4 on every path of the final netlist, and the RTL assertion in every bench run | `make check-targets`, bench |
+| cells (ceiling) | 62,000 (estimate 31,000) | 38,313 logic cells, 48,808 with ABC's buffers at synthesis; 58,081 placed without fill | `signoff` size, placement |
+| starting and final utilization | 52% at start | 51.9% at start, 56.4% final | `make check-targets`, `signoff` placement |
+| outline | about 4:1, long edges north and south | core 5,966.88 x 1,493.10 um (4.00:1), die 5,987.04 x 1,515.78 um | `make check-targets` |
+| pins | in_* north west third, pipe* south east third, rest west, none east | as required, all 272 ports | `make check-targets` |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as required; no TopMetal2 shape in the GDS, TM2.bR not broken | `signoff` routing, `make check-targets check-topmetal2` |
+| static IR drop | 3% per rail (1.5% the block's share) | 0.14% (1.65 mV) on VSS, 0.04% on VDD, fed at the chip's TopMetal2 crossings | `signoff` ir |
+| power at the workload | | 40.9 mW (clock 17.1 mW, SRAMs 4.8 mW) | `signoff` power |
+| clock-pin slew at typical | at most 150 ps | 168.7 ps at 2 of 8,235 pins (pending) | `signoff` clocks |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | one pin at 358.1 fF against 300 fF (pending), the rest met | `signoff` electrical |
+| parasitics | every loaded net extracted | one net extracted in two parts (pending) | `signoff` parasitics |
+| routing, antennas, LVS | clean | 0 router markers, no open or short, no antenna violation, LVS clean | `signoff` routing, antenna, lvs |
+| DRC | clean (no waiver) | not finished (pending) | `signoff` drc |
+| equivalence, crossings, gate-level simulation | pass | pass | `signoff` equiv, rtl, crossings, gatesim |
+| mutants | 85% of 30, 70% of 20 in control | 93.3% and 90.0% | `signoff` mutants |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.1% of branches | `signoff` coverage |
+| scan | full scan, every chain shifts | 8,235 flops in chains of 1,128 (six), 1,127 and 340, each shifted | `make scan-shift` |
+| control outputs after reset | never unknown | none unknown, synthesized and final netlist | `make reset-x` |
+| ECO touch count | at most 3% of cells (1,742) | not started | |
+
+The block is flat, so there is no flat timing across levels to run.
 
 ## State of the work
 
 Closed:
-- Specification, interface, review table and first integration notes (`doc/`).
+- Specification, interface, review table and integration notes (`doc/`).
 - Reference model and generated cases; RTL of every unit at full size with
   `MAP_ENTRIES` = 16; the self-checking bench (twelve runs, all passing) with
-  mutants and coverage at the sign-off bars.
-- Constraints by mode, and the flow through synthesis, floorplan, power grid,
-  scan insertion and placement with timing repair, which meets setup and hold
-  at placement (run 004). `signoff run --early` passes on the placed database.
-- Clock tree with the SRAM clock advance (0.81 to 0.86 ns at slow) and global
-  routing without overflow (run 005); stages `make cts grt route final`.
+  mutants and coverage at the sign-off bars, both in CI.
+- **RTL freeze** is declared at commit ff52ab1, the last change to `rtl/`.
+  After it, an RTL change needs a reason from a report, a review or a
+  failing test, written in its commit.
+- Constraints by mode; the flow through synthesis, floorplan, power grid,
+  scan, placement, clock tree, global and detailed routing, a timing fix on
+  the extracted block and the final GDS (`make final`), the hand-off views
+  (`make views`) and `make signoff`.
+- A whole `signoff run` on the routed block in both modes at the slow,
+  typical and fast corners (run 007), in which every check but DRC
+  finished; the project's own checks pass on the same layout.
 
 Open:
-- Detailed routing, GDS, and a full `signoff run` in both modes; hold at the
-  fast corner is -0.016 ns after global routing; `make signoff` does not
-  exist yet.
-- RTL freeze has not been declared.
+- The sign-off items in `signoff/pending`: one buffer over its capacitance
+  limit, one net extracted in two parts, two clock pins over the typical
+  slew limit, and DRC, whose decks had not finished. So `make signoff` does
+  not yet end in SIGNOFF PASS.
 - The 87.5 MHz timing ECO.
 - The 8K and 16K deinterleaving follows the requirements' pair structure, which
   the standard uses only at 32K; at 8K and 16K the standard has a second
@@ -73,32 +93,56 @@ Known limits and weaknesses:
 - The first synthesis gave about 1,070 cells a map entry, twice the estimate,
   so 16 entries (the accepted minimum) come nearest the planned size and the
   block is about 38,000 cells rather than 31,000.
-- The memory controller's bypass for a placement on the same edge as the last
-  read of the only live symbol is reached by no test (it needs symbols of one
-  or two cells); two mutants survive without a visible effect at the ports.
-- Gate-level simulation, equivalence, crossings and power have not been run.
+- Four mutants of the sign-off draw survive, two of the 30 and two of the 20
+  in control logic, and each is equivalent at the ports for every input that
+  the interface allows. A map entry's `window_last` without reset is read
+  only while the entry is live, and the restart that makes it live loads it
+  first. The write generator's end-of-stream clear without its `next` term
+  leaves `valid` high after a symbol's last write, but the next staged cell
+  is always a new symbol's first, and the placement restarts the generator.
+  The descriptor write enable stuck on rewrites only the free slot, which
+  nothing uses before its placement. Stage 1 of the ring pipeline without
+  reset loads the cleared stage 0 at the first `clk_ring` edge of any reset,
+  and only a ring reset shorter than one `clk_ring` period with `test_mode`
+  set would show it.
+- The memory controller's same-edge bypass is reached only in the `gaps`
+  run, where a measured delay makes a placement meet the last read; no port
+  shows whether a later timing change moves it off that edge.
+- The four-state check covers idle time after reset and three ring frames,
+  not traffic, since `in_ready` stays low until a profile is committed.
+- The scan shift simulation has no delays and is two-state; shift timing is
+  left to the timing checks in shift mode.
+- The fix stage repairs two faults of earlier stages on the database (the
+  clock clones' net names and the grid's TopVia1 arrays at the Metal5 strap
+  crossings, run 006). The tree and grid scripts still make them, and a
+  clean rebuild passes through the same repair.
 
 ## Building and testing
 
 The project needs these tools, all installed on the build machine:
 `signoff` (the project's sign-off command, `signoff help`), OpenROAD-flow-scripts
-in `$FLOW_HOME` with OpenROAD and Yosys, Verilator, Python 3 with pytest, and
-the IHP SG13G2 PDK in `$PDK_ROOT`. The `build/` folder holds every product and
-is never committed.
+in `$FLOW_HOME` with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout's
+Python module in `$PYTHON_EXE`, Python 3 with pytest, and the IHP SG13G2 PDK
+in `$PDK_ROOT`. The `build/` folder holds every product and is never
+committed.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan check; ends with `N passed, N failed` |
-| `make synth`, `make floorplan`, `make pdn`, `make place` | one flow stage each, rerun only when the content of its inputs changes |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan check and its seen-to-fail run, and the four-state reset check on the synthesized netlist and its seen-to-fail run; ends with `N passed, N failed` |
+| `make signoff` | rebuilds every stage that is out of date up to the GDS and the hand-off views, then runs `signoff run` and the project's own checks (targets, TopMetal2, scan shift, four-state reset, each with its seen-to-fail run); ends with `N passed, N failed` |
+| `make synth floorplan pdn place cts grt route fix final` | one flow stage each, rerun only when the content of its inputs changes |
+| `make views` | LEF abstract, netlist, SPEF and Liberty at the slow and fast corners, SDC and GDS in `build/handoff/` |
 | `python3 tests/gen_cases.py` | writes the bench's cases in `tests/cases/` from the model |
 
-CI runs `.ci/run`, which installs pytest and calls `make ci`.
+CI runs `.ci/run`, which installs pytest (and Icarus Verilog if it is
+missing) and calls `make ci`. A clean run takes about 12 minutes.
 
 ## Documents
 
 | document | contents |
 |---|---|
-| `doc/spec.rst` | the specification: deinterleaver, memory schedule and its bounds, map, pipeline, clocks, resets, floorplan, grid, clock structure, budgets |
+| `doc/spec.rst` | the specification: deinterleaver, memory schedule and its bounds, map, pipeline, clocks, resets, floorplan, grid, clock structure, budgets, figures at RTL freeze |
 | `doc/interface.rst` | ports, ring frames, registers and the outcome wherever requests meet |
+| `doc/integration.rst` | outline, pins, supplies and the chip's straps that the IR analysis assumes, clocks, port budgets, rules for the neighbours |
 | `doc/design_review.rst` | the review cases, their fixes and the runs that cover them |
-| `runs/` | the run table and a record of each run that decided something |
+| `runs/` | the run table, a record of each run that decided something, and `signoff.csv` |
