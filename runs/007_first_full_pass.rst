@@ -89,7 +89,10 @@ finished. The verdict without DRC: 25 passed, three failed, record written.
    * - clocks
      - fail: two clock pins over the typical slew limit
    * - drc
-     - not finished
+     - front-end, back-end, well, metal-extension (M1.c to M5.d) and the
+       LU.a, LU.d and LU.d1 decks found nothing; the front-end extra deck
+       (NW to EXTB rules) and the LU.c deck had not finished after 1 h 37
+       min, when the session's work closed
 
 .. list-table:: Worst slack (ns)
    :header-rows: 1
@@ -143,8 +146,9 @@ Open items
        driver or load is to be split
    * - drc
      - no verdict
-     - the kit's decks had not finished when the session's work closed; on
-       run 006 two decks ran for more than 2.5 hours
+     - two decks had not finished after 1 h 37 min; on run 006 the same two
+       ran for more than 2.5 hours. The back-end deck, which found 43,760
+       TopVia1 markers on run 006, is clean
 
 Own checks on the same layout
 -----------------------------

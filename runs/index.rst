@@ -87,6 +87,6 @@ recorded sign-off run, as ``signoff run --record`` wrote them.
      - 0
      - +0.018
      - 0
-     - not finished; 0 router markers
+     - 0 router markers; seven DRC decks clean, two unfinished
      - 56.4% utilization
      - first full pass with the fitted estimates

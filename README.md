@@ -32,7 +32,7 @@ with its figure.
 | clk_cell period, after ECO | 11.428 ns (87.5 MHz) | not started | |
 | clk_ring period | 40 ns | met in both modes | `signoff` slack |
 | input rate, sustained workload | at most 2.0 cycles a cell | 2.000, no input stall | bench `workload` |
-| output rate, sustained workload | at most 2.0 cycles a cell | 0.926 over all pipe transfers (2.032 on pipe 0, which takes every cell, counted from its first to its last transfer) | bench `workload` |
+| output rate, sustained workload | at most 2.0 cycles a cell | 0.926 over all pipe transfers (2.032 on pipe 0, which takes every cell) | bench `workload` |
 | read issue to pipe port | at most 5 cycles | 4 on every path of the final netlist, and the RTL assertion in every bench run | `make check-targets`, bench |
 | cells (ceiling) | 62,000 (estimate 31,000) | 38,313 logic cells, 48,808 with ABC's buffers at synthesis; 58,081 placed without fill | `signoff` size, placement |
 | starting and final utilization | 52% at start | 51.9% at start, 56.4% final | `make check-targets`, `signoff` placement |
@@ -45,7 +45,7 @@ with its figure.
 | slew, capacitance, fanout | Liberty's and the SDC's limits | one pin at 358.1 fF against 300 fF (pending), the rest met | `signoff` electrical |
 | parasitics | every loaded net extracted | one net extracted in two parts (pending) | `signoff` parasitics |
 | routing, antennas, LVS | clean | 0 router markers, no open or short, no antenna violation, LVS clean | `signoff` routing, antenna, lvs |
-| DRC | clean (no waiver) | not finished (pending) | `signoff` drc |
+| DRC | clean (no waiver) | front-end, back-end, well, metal-extension and three latch-up decks clean; the front-end extra deck and the LU.c deck had not finished (pending) | `signoff` drc |
 | equivalence, crossings, gate-level simulation | pass | pass | `signoff` equiv, rtl, crossings, gatesim |
 | mutants | 85% of 30, 70% of 20 in control | 93.3% and 90.0% | `signoff` mutants |
 | coverage | 90% of lines and branches | 99.7% of lines, 99.1% of branches | `signoff` coverage |
@@ -76,8 +76,8 @@ Closed:
 Open:
 - The sign-off items in `signoff/pending`: one buffer over its capacitance
   limit, one net extracted in two parts, two clock pins over the typical
-  slew limit, and DRC, whose decks had not finished. So `make signoff` does
-  not yet end in SIGNOFF PASS.
+  slew limit, and DRC, two of whose decks had not finished. So `make
+  signoff` does not yet end in SIGNOFF PASS.
 - The 87.5 MHz timing ECO.
 - The 8K and 16K deinterleaving follows the requirements' pair structure, which
   the standard uses only at 32K; at 8K and 16K the standard has a second
