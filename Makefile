@@ -27,9 +27,12 @@ FORCE:
 # A stage reruns only when the content of its inputs changes. Each stamp holds
 # a hash over its inputs and the stamp of the stage before, and it is rewritten
 # only when that hash changes, so file dates in a fresh checkout don't matter.
+# Inputs are named without their folder, so that neither the checkout's nor
+# the build folder's place changes a hash.
 define stamp
 	@mkdir -p $(dir $@)
-	@{ for f in $(sort $1); do echo "== $$f"; cat $$f; done; } | sha256sum | cut -d' ' -f1 > $@.$$$$; \
+	@for f in $(sort $1); do echo "$$(basename $$f) $$f"; done | sort | \
+	while read name f; do echo "== $$name"; cat $$f; done | sha256sum | cut -d' ' -f1 > $@.$$$$; \
 	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
@@ -139,19 +142,21 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.stamp
 route: $(FLOW_DIR)/route.odb
 
 # Timing fix on extracted parasitics
-FIX_INPUTS := $(FLOW_DIR)/route.stamp $(SCRIPTS)/fix.tcl $(FUNC_SDC)
+FIX_INPUTS := $(FLOW_DIR)/route.stamp $(SCRIPTS)/fix.tcl $(SCRIPTS)/extracted.tcl $(FUNC_SDC)
 
 $(FLOW_DIR)/fix.stamp: $(FLOW_DIR)/route.odb FORCE
 	$(call stamp,$(FIX_INPUTS))
 
 $(FLOW_DIR)/fix.odb: $(FLOW_DIR)/fix.stamp
-	FIX_STEP=extract $(OPENROAD) -log $(FLOW_DIR)/fix_extract.log $(SCRIPTS)/fix.tcl
-	FIX_STEP=repair $(OPENROAD) -log $(FLOW_DIR)/fix.log $(SCRIPTS)/fix.tcl
+	FIX_ROUND=first FIX_STEP=extract $(OPENROAD) -log $(FLOW_DIR)/fix_first_extract.log $(SCRIPTS)/fix.tcl
+	FIX_ROUND=first FIX_STEP=repair $(OPENROAD) -log $(FLOW_DIR)/fix_first.log $(SCRIPTS)/fix.tcl
+	FIX_ROUND=second FIX_STEP=extract $(OPENROAD) -log $(FLOW_DIR)/fix_second_extract.log $(SCRIPTS)/fix.tcl
+	FIX_ROUND=second FIX_STEP=repair $(OPENROAD) -log $(FLOW_DIR)/fix.log $(SCRIPTS)/fix.tcl
 
 fix: $(FLOW_DIR)/fix.odb
 
 # Final database, netlist, DEF and GDS
-FINAL_INPUTS := $(FLOW_DIR)/fix.stamp $(SCRIPTS)/final.tcl
+FINAL_INPUTS := $(FLOW_DIR)/fix.stamp $(SCRIPTS)/final.tcl $(SCRIPTS)/extracted.tcl
 
 $(FLOW_DIR)/final.stamp: $(FLOW_DIR)/fix.odb FORCE
 	$(call stamp,$(FINAL_INPUTS))
@@ -275,10 +280,60 @@ power-sources: $(POWER_SOURCES)
 	cp $< signoff/bloater_fdi.power.toml
 
 # Sign-off
+# Timing ECO to 87.5 MHz
+# Rounds of resizing and buffering on the signed-off database, each on its
+# own extraction. The stepping must leave function, SRAM placement, pins,
+# power grid and clock tree as they are, and touch at most 3% of the cells.
+ECO_DIR ?= $(CURDIR)/build/eco
+ECO_ROUNDS := 1
+ECO_PERIOD := 11.428
+ECO_SDC := $(CURDIR)/constraints/bloater_fdi_eco.sdc
+ECO_INPUTS := $(FLOW_DIR)/final.stamp $(CURDIR)/eco/round.tcl $(SCRIPTS)/extracted.tcl $(FUNC_SDC) $(ECO_SDC)
+
+$(ECO_DIR)/eco.stamp: $(FLOW_DIR)/final.odb FORCE
+	$(call stamp,$(ECO_INPUTS))
+
+$(ECO_DIR)/round1.odb: $(ECO_DIR)/eco.stamp
+	ln -sfn $(FLOW_DIR)/views $(ECO_DIR)/views
+	for step in extract repair; do \
+	    ECO_ROUND=1 ECO_STEP=$$step ECO_SOURCE=$(FLOW_DIR)/final.odb ECO_DIR=$(ECO_DIR) ECO_SDC=$(ECO_SDC) \
+	        $(OPENROAD) -log $(ECO_DIR)/round1_$$step.log $(CURDIR)/eco/round.tcl; \
+	done
+
+$(ECO_DIR)/final.stamp: $(ECO_DIR)/round$(lastword $(ECO_ROUNDS)).odb FORCE
+	$(call stamp,$(ECO_DIR)/eco.stamp $(SCRIPTS)/final.tcl $(SCRIPTS)/extracted.tcl)
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/final.stamp
+	FLOW_DIR=$(ECO_DIR) FINAL_SOURCE=$(ECO_DIR)/round$(lastword $(ECO_ROUNDS)).odb \
+	    CELL_PERIOD=$(ECO_PERIOD) ECO_SDC=$(ECO_SDC) \
+	    $(OPENROAD) -log $(ECO_DIR)/final.log $(SCRIPTS)/final.tcl
+
+eco: $(ECO_DIR)/final.odb
+
+# Cells touched by each round and by all together, against the limit
+ECO_DEFS := $(FLOW_DIR)/final.def $(foreach round,$(ECO_ROUNDS),$(ECO_DIR)/round$(round).def)
+
+eco-touched: $(ECO_DIR)/final.odb
+	$(PYTHON_EXE) scripts/eco_touched.py $(ECO_DEFS) | tee $(ECO_DIR)/touched.txt
+
+# The count must fail on spoiled rounds: too many cells in all, a moved macro
+# and a changed grid stripe.
+eco-touched-fails: $(ECO_DIR)/final.odb
+	mkdir -p $(ECO_DIR)/damaged
+	$(PYTHON_EXE) tests/cases/eco_damage.py $(FLOW_DIR)/final.def $(ECO_DIR)/damaged
+	if $(PYTHON_EXE) scripts/eco_touched.py $(FLOW_DIR)/final.def $(ECO_DIR)/damaged/round1.def \
+	        $(ECO_DIR)/damaged/round2.def > $(ECO_DIR)/damaged/touched.txt; then \
+	    echo "FAIL: the touch count passed spoiled rounds"; exit 1; \
+	fi
+	test $$(grep -c '^FAIL' $(ECO_DIR)/damaged/touched.txt) -eq 3
+	cat $(ECO_DIR)/damaged/touched.txt
+
 # Rebuilds what is out of date up to the GDS and the hand-off views, then
 # runs the sign-off command and the project's own checks. Every step runs
 # and is counted, and the target fails at the end if one failed.
 SIGNOFF_OUT ?= build/signoff/full
+ECO_SIGNOFF_OUT ?= build/signoff/eco
+ECO_SIGNOFF := signoff run signoff/bloater_fdi_eco.toml -j 8
 SIGNOFF_LOGS := $(CURDIR)/build/signoff/own
 
 signoff: $(FLOW_DIR)/final.odb views $(POWER_SOURCES)
@@ -293,7 +348,7 @@ signoff: $(FLOW_DIR)/final.odb views $(POWER_SOURCES)
 	    echo "$$verdict: $$name ($$(( $$(date +%s) - start )) s)"; \
 	}; \
 	run power-sources cmp $(POWER_SOURCES) signoff/bloater_fdi.power.toml; \
-	run signoff $(SIGNOFF) --out $(SIGNOFF_OUT); \
+	run signoff $(SIGNOFF) -D flow=$(FLOW_DIR) -D layout=$(FLOW_DIR)/final --out $(SIGNOFF_OUT); \
 	run targets $(MAKE) --no-print-directory check-targets TARGETS_LOGS=$(SIGNOFF_LOGS); \
 	run topmetal2 $(MAKE) --no-print-directory check-topmetal2 TARGETS_LOGS=$(SIGNOFF_LOGS); \
 	run targets-fails $(MAKE) --no-print-directory check-targets-fails TARGETS_LOGS=$(SIGNOFF_LOGS); \
@@ -301,6 +356,11 @@ signoff: $(FLOW_DIR)/final.odb views $(POWER_SOURCES)
 	run scan-shift-fails $(MAKE) --no-print-directory scan-shift-fails; \
 	run reset-x $(MAKE) --no-print-directory reset-x; \
 	run reset-x-fails $(MAKE) --no-print-directory reset-x-fails; \
+	run eco $(MAKE) --no-print-directory eco; \
+	run eco-signoff $(ECO_SIGNOFF) -D flow=$(FLOW_DIR) -D layout=$(ECO_DIR)/final -D base=$(FLOW_DIR)/final \
+	    --out $(ECO_SIGNOFF_OUT); \
+	run eco-touched $(MAKE) --no-print-directory eco-touched; \
+	run eco-touched-fails $(MAKE) --no-print-directory eco-touched-fails; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

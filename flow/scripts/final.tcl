@@ -3,10 +3,18 @@
 source $::env(SCRIPTS)/util.tcl
 source $::env(SCRIPTS)/settings.tcl
 
-read_db $::env(FLOW_DIR)/fix.odb
+# The ECO passes its last round's database
+if {[info exists ::env(FINAL_SOURCE)]} {
+    read_db $::env(FINAL_SOURCE)
+} else {
+    read_db $::env(FLOW_DIR)/fix.odb
+}
 read_corners
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
+if {[info exists ::env(ECO_SDC)]} {
+    read_sdc $::env(ECO_SDC)
+}
 set final $::env(FLOW_DIR)/final
 
 write_db $final.odb
@@ -35,6 +43,9 @@ puts "wrote $final.gds"
 # Timing on extracted parasitics
 # Only after the database and the DEF are written, since extraction drops
 # the router's patches.
+source $::env(SCRIPTS)/extracted.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $final.spef
+read_extracted $final
 report_path_groups $::env(FLOW_DIR)/final_timing.rpt

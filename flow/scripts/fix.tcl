@@ -3,7 +3,64 @@
 source $::env(SCRIPTS)/util.tcl
 source $::env(SCRIPTS)/settings.tcl
 
-read_db $::env(FLOW_DIR)/route.odb
+# Two rounds, each on its own extraction. New nets of the first round are
+# routed longer than their estimates (one buffer of 1 drove 358 fF against
+# 300 in run 007), so the second round repairs them on their real routes.
+set round $::env(FIX_ROUND)
+
+# Nets whose extracted resistors leave a pin apart from the others
+proc split_nets {spef} {
+    set found {}
+    set names [dict create]
+    set net ""
+    set section ""
+    set in [open $spef]
+    while {[gets $in line] >= 0} {
+        set fields [regexp -all -inline {\S+} $line]
+        set key [lindex $fields 0]
+        if {$net eq "" && [llength $fields] == 2 && [regexp {^\*\d+$} $key]} {
+            dict set names $key [lindex $fields 1]
+        } elseif {$key eq "*D_NET"} {
+            set net [lindex $fields 1]
+            set section ""
+            set pins {}
+            array unset parent
+        } elseif {$net ne "" && $key in {*CONN *CAP *RES}} {
+            set section $key
+        } elseif {$net ne "" && $key eq "*END"} {
+            set roots {}
+            foreach pin $pins {
+                dict set roots [spef_root parent $pin] 1
+            }
+            if {[dict size $roots] > 1} {
+                lappend found [expr {[dict exists $names $net] ? [dict get $names $net] : $net}]
+            }
+            set net ""
+        } elseif {$section eq "*CONN" && $key in {*I *P}} {
+            set node [lindex $fields 1]
+            lappend pins $node
+            set parent($node) $node
+        } elseif {$section eq "*RES"} {
+            lassign [lrange $fields 1 2] a b
+            if {![info exists parent($a)]} {set parent($a) $a}
+            if {![info exists parent($b)]} {set parent($b) $b}
+            set parent([spef_root parent $a]) [spef_root parent $b]
+        }
+    }
+    close $in
+    return $found
+}
+
+proc spef_root {tree node} {
+    upvar $tree parent
+    while {$parent($node) ne $node} {
+        set node $parent($node)
+    }
+    return $node
+}
+
+set inputs {first route second fix_first}
+read_db $::env(FLOW_DIR)/[dict get $inputs $round].odb
 read_corners
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
@@ -36,7 +93,7 @@ puts "clock buffer clones renamed: $renamed"
 # TopMetal1 already stands there, half a pitch off. The two merge into cuts
 # that break TV1.a and TV1.b (43,760 markers in run 006), so the arrays go.
 # The straps stay joined to TopMetal1 through the rail stacks they lie on.
-if {$::env(FIX_STEP) eq "repair"} {
+if {$::env(FIX_STEP) eq "repair" && $round eq "first"} {
     set removed 0
     foreach net_name {VDD VSS} {
         foreach swire [[$block findNet $net_name] getSWires] {
@@ -53,30 +110,17 @@ if {$::env(FIX_STEP) eq "repair"} {
 
 # Parasitics as sign-off extracts them
 # Extraction drops the router's patches, after which detailed routing stops
-# on non-orthogonal wires (DRT-1010), so it runs in a session of its own. The
-# kit's rules have one corner, so the slow and fast corners read the nominal
-# extraction with the capacitance unit scaled by 1.12 and 0.88.
-set spef $::env(FLOW_DIR)/fix_extracted
+# on non-orthogonal wires (DRT-1010), so it runs in a session of its own.
+set spef $::env(FLOW_DIR)/fix_${round}_extracted
 if {$::env(FIX_STEP) eq "extract"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $spef.spef
     exit
 }
-foreach {corner scale} {slow 1.12 fast 0.88} {
-    set in [open $spef.spef]
-    set out [open ${spef}_$corner.spef w]
-    while {[gets $in line] >= 0} {
-        if {$line eq "*C_UNIT 1 PF"} {
-            set line "*C_UNIT $scale PF"
-        }
-        puts $out $line
-    }
-    close $in
-    close $out
-    read_spef -corner $corner ${spef}_$corner.spef
-}
-report_path_groups $::env(FLOW_DIR)/fix_before_timing.rpt
+source $::env(SCRIPTS)/extracted.tcl
+read_extracted $spef
+report_path_groups $::env(FLOW_DIR)/fix_${round}_before_timing.rpt
 
 
 # Repair
@@ -94,7 +138,31 @@ foreach inst [$block getInsts] {
 # Port buffers
 # Sign-off wants a buffer at every port that switches, and the flow
 # buffered only the ports whose nets repair split.
-buffer_ports -inputs -outputs
+if {$round eq "first"} {
+    buffer_ports -inputs -outputs
+}
+
+# Clock pins with slow edges
+# A register whose clock edge is slower than 150 ps at the slow corner gets a
+# buffer of its own beside it. In run 007 two registers on tree nets between
+# levels, at the end of long wires, broke the typical corner's limit of
+# 150 ps (203 ps at the slow corner), and some behind the map entries' clock
+# gates came close to it.
+set clock_pin_slew 0.15
+set buffered 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} continue
+    if {[get_property $pin slew_max] <= $clock_pin_slew} continue
+    set box [$inst getBBox]
+    incr buffered
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -buffer_name clkbuf_pin \
+        -net_name clknet_pin -location [list [dbu [$box xMin]] [dbu [$box yMin]]]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    $net setSigType CLOCK
+    puts "clock pin [get_full_name $pin] buffered on [$net getName]"
+}
+puts "clock pins buffered: $buffered"
 
 # Slew, capacitance and fanout
 # The flow repairs at the slow and fast corners only, and the SRAM pins'
@@ -137,6 +205,19 @@ foreach inst [$block getInsts] {
         }
     }
 }
+
+# Nets that extract in parts
+# The router can end a wire on an antenna diode's pin and start the next
+# from it, and the extraction then finds the net open (net8452 in run 007).
+# Such nets are routed again.
+foreach name [split_nets $spef.spef] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "extracted net $name is not in the database"
+    }
+    dict set changed $name $net
+    puts "net $name extracts in parts and is routed again"
+}
 puts "cells added: [expr {[llength [$block getInsts]] - [dict size $before]}], nets to reroute: [dict size $changed]"
 dict for {name net} $changed {
     set wire [$net getWire]
@@ -149,7 +230,7 @@ dict for {name net} $changed {
 global_route -end_incremental
 filler_placement $fill_cells
 global_connect
-detailed_route -output_drc $::env(FLOW_DIR)/fix_drc.rpt -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $::env(FLOW_DIR)/fix_${round}_drc.rpt -drc_report_iter_step 5 -verbose 1
 
 # Antennas of the rerouted nets
 set rounds 0
@@ -158,9 +239,9 @@ while {[check_antennas] && $rounds < 3} {
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
     filler_placement $fill_cells
     global_connect
-    detailed_route -output_drc $::env(FLOW_DIR)/fix_drc.rpt -drc_report_iter_step 5 -verbose 1
+    detailed_route -output_drc $::env(FLOW_DIR)/fix_${round}_drc.rpt -drc_report_iter_step 5 -verbose 1
     incr rounds
 }
-check_antennas -report_file $::env(FLOW_DIR)/fix_antennas.rpt
+check_antennas -report_file $::env(FLOW_DIR)/fix_${round}_antennas.rpt
 
-stage_done fix
+stage_done [dict get {first fix_first second fix} $round]

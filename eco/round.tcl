@@ -1,0 +1,144 @@
+# 87.5 MHz timing ECO round on the routed database
+
+source $::env(SCRIPTS)/util.tcl
+source $::env(SCRIPTS)/settings.tcl
+
+set round $::env(ECO_ROUND)
+set eco_dir $::env(ECO_DIR)
+read_db $::env(ECO_SOURCE)
+read_corners
+set cell_period 11.428
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+read_sdc $::env(ECO_SDC)
+source $::env(SCRIPTS)/rc.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set block [ord::get_db_block]
+set_routing_layers -signal $min_route_layer-$max_signal_layer -clock $min_route_layer-$max_signal_layer
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Parasitics
+# Extraction runs in a session of its own, as in the fix stage.
+set spef $eco_dir/round${round}_extracted
+if {$::env(ECO_STEP) eq "extract"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef.spef
+    exit
+}
+source $::env(SCRIPTS)/extracted.tcl
+read_extracted $spef
+report_path_groups $eco_dir/round${round}_before_timing.rpt
+
+# The clock tree is frozen
+# Its nets and buffers are held. The clock gates need no hold, since they
+# have no other size, and held ones stop buffering on their enable nets.
+set clock_buffers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+            incr clock_buffers
+        }
+    }
+}
+puts "clock buffers held: $clock_buffers"
+
+# Repair
+# Only sizing and buffering: pin swaps, gate clones and buffer removal
+# change more than the stepping allows. Shift paths keep their hold repair,
+# with the enable free as in the flow.
+unset_case_analysis [get_ports scan_en]
+global_route -start_incremental
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+repair_design -slew_margin 30 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 6 \
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold -hold_margin 0.02 -allow_setup_violations \
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+
+# Placement of new and resized cells
+# Every other cell is locked, so that only what the repair touched moves.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
+
+# Nets to reroute
+set changed {}
+set added 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        incr added
+    } else {
+        lassign [dict get $before $name] master location
+        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+        if {$master ne [[$inst getMaster] getName]} {
+            incr resized
+        } else {
+            incr moved
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set changed [$net getName] $net
+        }
+    }
+}
+puts "round $round: cells added $added, resized $resized, moved $moved, nets to reroute [dict size $changed]"
+dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+
+# Route the changed nets
+global_route -end_incremental
+filler_placement $fill_cells
+global_connect
+detailed_route -output_drc $eco_dir/round${round}_drc.rpt -drc_report_iter_step 5 -verbose 1
+
+# Antennas of the rerouted nets
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $eco_dir/round${round}_drc.rpt -drc_report_iter_step 5 -verbose 1
+    incr rounds
+}
+check_antennas -report_file $eco_dir/round${round}_antennas.rpt
+
+write_db $eco_dir/round$round.odb
+write_def $eco_dir/round$round.def

@@ -1,0 +1,44 @@
+include = [
+    "signoff/bloater_fdi.limits.toml",
+    "signoff/bloater_fdi.power.toml",
+    "signoff/bloater_fdi.common.toml",
+]
+name = "bloater_fdi_eco"
+design = "design.json"
+patience = 4
+
+# The ECO's layout, and the signed-off 84 MHz layout that it starts from
+[vars]
+flow = "build/flow"
+layout = "build/eco/final"
+base = "build/flow/final"
+
+[files]
+synth = "$flow/synth.v"
+odb = "$layout.odb"
+gds = "$layout.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bloater_fdi_func.sdc", "constraints/bloater_fdi_eco.sdc"]
+vars = { CELL_PERIOD = "11.428" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bloater_fdi_shift.sdc"]
+
+# The workload runs at the stepping's period.
+[power]
+mode = "func"
+workload = "test=workload +period_ns=11.428"
+
+# Function, SRAM placement, pins, power grid and clock tree stay as signed off
+# at 84 MHz. Cells may be resized, buffered and moved.
+[frozen]
+start = "$base.odb"
+keep = ["logic", "clock_tree", "pins", "outline"]
+reason = "the 87.5 MHz stepping may only resize, buffer and move cells on the signed-off database"
+
+[[goal]]
+figure = "period_ns"
+max = 11.428
