@@ -5,8 +5,9 @@ Bloater-FDI is one flat hard block, about 5.98 mm by 1.52 mm, placed with its
 north edge against the equalizer and its south edge against the time
 deinterleaver. These notes list what the chip must provide and what it may
 rely on. The ports, registers and their behaviour are defined in the interface
-page (Bloater-FDI interface), and the figures here come from run 007, the
-first full pass to GDS. The block is not signed off yet (see the README).
+page (Bloater-FDI interface), and the figures here come from run 008, in
+which the 84 MHz block passed sign-off. The 87.5 MHz ECO of run 009 keeps
+the outline, pins, grid and clock tree of that block.
 
 Outline and pins
 ----------------
@@ -49,7 +50,7 @@ each rail has one every 151.2 um, the first VDD strap 37.8 um above the
 die's south edge, with a via at every crossing (815 feed points a rail,
 listed in ``signoff/bloater_fdi.power.toml``). The block's share of the drop
 limit is half of the 3% per rail, so that the chip's grid above may use the
-other half. In run 007 the block's own static drop at the workload's power
+other half. In run 008 the block's own static drop at the workload's power
 was 0.04% on VDD (0.48 mV) and 0.14% on VSS (1.65 mV).
 
 Clocks and resets

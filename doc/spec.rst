@@ -972,18 +972,29 @@ The 84 MHz database is signed off and frozen: function, SRAM placement, pins,
 power grid and clock tree. The ECO runs rounds of resizing, buffering and moves
 as scripts on that database. Each round is proved equivalent to the frozen
 netlist, and all rounds together may touch at most 3% of the standard-cell
-instances. A cell counts as touched when it is resized, moved or inserted, and
-the project's own script counts them after every round against the frozen
-netlist's instance count (about 1,200 cells at the estimated size, *set at RTL
-freeze*).
+instances. A cell counts as touched when it is inserted, removed, resized or
+moved, and the project's own script counts them after every round against
+the frozen database. The signed-off database has 58,101 standard cells
+without fill, so the limit is 1,743. One round was enough (run 009): it
+resized 8 cells and added 2 buffers.
 
-Going from 11.904 ns to 11.428 ns takes 0.476 ns from every path, and the
-uncertainty falls by 0.014 ns. Every path with less than 0.46 ns of slack at
-84 MHz is ECO work. The base flow therefore keeps at least 0.5 ns of slack on
-the SRAM paths and the bank mux, which the ECO can hardly reach, so that the
-touch budget goes to the control logic. The ECO has its own sign-off
-configuration with the same locked limits, a [frozen] table and a clock period
-of at most 11.428 ns.
+Going from 11.904 ns to 11.428 ns takes 0.476 ns from every path. The
+specification's limit gives the setup uncertainty of clk_cell as 0.357 ns,
+3% of the base period, so the ECO keeps that figure rather than 3% of its
+own period (0.343 ns). A constraint file of the ECO's own sets it after the
+functional mode's. Every path with less than 0.476 ns of slack at 84 MHz is
+ECO work. The base flow therefore keeps at least 0.5 ns of slack on the SRAM
+paths and the bank mux, which the ECO can hardly reach, so that the touch
+budget goes to the control logic.
+
+A round extracts the routed database, reads the functional constraints at
+11.428 ns, holds the clock nets and clock buffers, and repairs setup and then
+hold by sizing and buffering alone (no pin swaps, gate clones or buffer
+removal). Only the cells that the repair inserted or resized are then
+legalized, with every other cell locked, and only their nets are routed
+again. The ECO has its own sign-off configuration with the same locked
+limits, a [frozen] table that keeps logic, clock tree, pins and outline, and
+a goal of a clock period of at most 11.428 ns.
 
 Verification runs
 -----------------
@@ -1085,7 +1096,7 @@ fixed.
      - 8,235, six cell chains of 1,128 and one of 1,127, ring chain of 340
    * - ECO touch budget (3% of standard-cell instances)
      - about 1,200
-     - 1,742 (3% of 58,081)
+     - 1,742 (3% of 58,081); 1,743 on the signed-off database of run 008
    * - power stripe widths and pitches
      -
      - TopMetal1 pairs 4 um wide every 75.6 um, Metal5 straps 1.8 um wide

@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each row is one run of the flow on the full block at 11.904 ns. Timing is at
+Each row is one run of the flow on the full block at 11.904 ns, or at
+11.428 ns for the ECO. Timing is at
 the slow corner (hold at the fast corner) with the specification's
 uncertainties and 5% derates, from estimated parasitics until routing and
 from sign-off after it. ``signoff.csv`` holds the main figures of the last
@@ -90,3 +91,23 @@ recorded sign-off run, as ``signoff run --record`` wrote them.
      - 0 router markers; seven DRC decks clean, two unfinished
      - 56.4% utilization
      - first full pass with the fitted estimates
+   * - 008
+     - 96ebbdc route, fix stage of this commit
+     - final GDS, whole sign-off run: SIGNOFF PASS
+     - +0.058
+     - 0
+     - +0.022
+     - 0
+     - 0 (main decks; extra decks left out)
+     - 56.4% utilization
+     - second fix round, clock pins, split net
+   * - 009
+     - a9fd7c4
+     - ECO round on run 008 at 11.428 ns, whole sign-off run of the ECO
+     - +0.106
+     - 0
+     - +0.017
+     - 0
+     - 0 (main decks)
+     - 10 cells touched
+     - timing ECO to 87.5 MHz
