@@ -19,7 +19,7 @@ ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/bloater_fdi/base
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(ORFS_WORK) VERILOG_FILES="$(RTL)"
 OPENROAD := openroad -no_init -no_splash -exit -threads 8
 
-.PHONY: all synth floorplan pdn place-global place cts grt route fix final views signoff power-sources check-targets check-topmetal2 check-targets-fails scan-shift scan-shift-fails reset-x reset-x-synth reset-x-fails ci ci-flow check-floorplan check-floorplan-fails pictures doc-picture FORCE
+.PHONY: all synth floorplan pdn place-global place cts grt route fix final views eco eco-views eco-touched eco-touched-fails signoff power-sources check-targets check-topmetal2 check-targets-fails scan-shift scan-shift-fails reset-x reset-x-synth reset-x-fails ci ci-flow check-floorplan check-floorplan-fails pictures doc-picture FORCE
 all: place
 FORCE:
 
@@ -167,18 +167,23 @@ $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.stamp
 final: $(FLOW_DIR)/final.odb
 
 # Hand-off views
+# $(call write_views,LAYOUT_DIR,HANDOFF_DIR,ENVIRONMENT)
 HANDOFF ?= $(CURDIR)/build/handoff
 
-views: $(FLOW_DIR)/final.odb
-	mkdir -p $(HANDOFF)
-	VIEW=layout HANDOFF_DIR=$(HANDOFF) $(OPENROAD) -log $(HANDOFF)/layout.log $(SCRIPTS)/views.tcl
-	grep -q '^\*C_UNIT 1 PF' $(HANDOFF)/bloater_fdi_typ.spef
-	sed 's/^\*C_UNIT 1 PF/*C_UNIT 1.12 PF/' $(HANDOFF)/bloater_fdi_typ.spef > $(HANDOFF)/bloater_fdi_slow.spef
-	sed 's/^\*C_UNIT 1 PF/*C_UNIT 0.88 PF/' $(HANDOFF)/bloater_fdi_typ.spef > $(HANDOFF)/bloater_fdi_fast.spef
+define write_views
+	mkdir -p $(2)
+	FLOW_DIR=$(1) VIEW=layout HANDOFF_DIR=$(2) $(3) $(OPENROAD) -log $(2)/layout.log $(SCRIPTS)/views.tcl
+	grep -q '^\*C_UNIT 1 PF' $(2)/bloater_fdi_typ.spef
+	sed 's/^\*C_UNIT 1 PF/*C_UNIT 1.12 PF/' $(2)/bloater_fdi_typ.spef > $(2)/bloater_fdi_slow.spef
+	sed 's/^\*C_UNIT 1 PF/*C_UNIT 0.88 PF/' $(2)/bloater_fdi_typ.spef > $(2)/bloater_fdi_fast.spef
 	for view in slow fast; do \
-	    VIEW=$$view HANDOFF_DIR=$(HANDOFF) $(OPENROAD) -log $(HANDOFF)/$$view.log $(SCRIPTS)/views.tcl; \
+	    FLOW_DIR=$(1) VIEW=$$view HANDOFF_DIR=$(2) $(3) $(OPENROAD) -log $(2)/$$view.log $(SCRIPTS)/views.tcl; \
 	done
-	cp $(FLOW_DIR)/final.gds $(HANDOFF)/bloater_fdi.gds
+	cp $(1)/final.gds $(2)/bloater_fdi.gds
+endef
+
+views: $(FLOW_DIR)/final.odb
+	$(call write_views,$(FLOW_DIR),$(HANDOFF),)
 
 # CI gate through global placement
 # Fails on an unconstrained endpoint, an SDC name that matches nothing, an
@@ -310,6 +315,12 @@ $(ECO_DIR)/final.odb: $(ECO_DIR)/final.stamp
 
 eco: $(ECO_DIR)/final.odb
 
+# The ECO's hand-off views, at 87.5 MHz
+ECO_HANDOFF ?= $(CURDIR)/build/handoff_eco
+
+eco-views: $(ECO_DIR)/final.odb
+	$(call write_views,$(ECO_DIR),$(ECO_HANDOFF),CELL_PERIOD=$(ECO_PERIOD) ECO_SDC=$(ECO_SDC))
+
 # Cells touched by each round and by all together, against the limit
 ECO_DEFS := $(FLOW_DIR)/final.def $(foreach round,$(ECO_ROUNDS),$(ECO_DIR)/round$(round).def)
 
@@ -357,6 +368,7 @@ signoff: $(FLOW_DIR)/final.odb views $(POWER_SOURCES)
 	run reset-x $(MAKE) --no-print-directory reset-x; \
 	run reset-x-fails $(MAKE) --no-print-directory reset-x-fails; \
 	run eco $(MAKE) --no-print-directory eco; \
+	run eco-views $(MAKE) --no-print-directory eco-views; \
 	run eco-signoff $(ECO_SIGNOFF) -D flow=$(FLOW_DIR) -D layout=$(ECO_DIR)/final -D base=$(FLOW_DIR)/final \
 	    --out $(ECO_SIGNOFF_OUT); \
 	run eco-touched $(MAKE) --no-print-directory eco-touched; \

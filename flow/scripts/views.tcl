@@ -34,6 +34,9 @@ read_liberty $platform/lib/$cells
 read_liberty $::env(FLOW_DIR)/views/$sram
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
+if {[info exists ::env(ECO_SDC)]} {
+    read_sdc $::env(ECO_SDC)
+}
 read_spef $out/bloater_fdi_$view.spef
 write_timing_model -library_name bloater_fdi_$view $out/bloater_fdi_$view.lib
 

@@ -79,8 +79,6 @@ Open:
 - A `make signoff` from a clean checkout of the landing commit has not
   finished. Runs 008 and 009 were made from build folders whose stages up to
   detailed routing carry run 007's results (see the weaknesses below).
-- Hand-off views of the 87.5 MHz database: `make views` builds those of the
-  84 MHz block only, and the ECO hands over its database and GDS.
 - The 8K and 16K deinterleaving follows the requirements' pair structure, which
   the standard uses only at 32K; at 8K and 16K the standard has a second
   odd-symbol permutation. The requirements must settle this (see the
@@ -143,10 +141,11 @@ committed.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan check and its seen-to-fail run, and the four-state reset check on the synthesized netlist and its seen-to-fail run; ends with `N passed, N failed` |
-| `make signoff` | rebuilds every stage that is out of date up to the GDS and the hand-off views, then runs `signoff run` and the project's own checks (targets, TopMetal2, scan shift, four-state reset, each with its seen-to-fail run), then the ECO, its `signoff run` and its touch count with its seen-to-fail run; ends with `N passed, N failed` |
+| `make signoff` | rebuilds every stage that is out of date up to the GDS and the hand-off views, then runs `signoff run` and the project's own checks (targets, TopMetal2, scan shift, four-state reset, each with its seen-to-fail run), then the ECO, its hand-off views, its `signoff run` and its touch count with its seen-to-fail run; ends with `N passed, N failed` |
 | `make synth floorplan pdn place cts grt route fix final` | one flow stage each, rerun only when the content of its inputs changes |
 | `make views` | LEF abstract, netlist, SPEF and Liberty at the slow and fast corners, SDC and GDS in `build/handoff/` |
 | `make eco` | the 87.5 MHz ECO round on the final database and its final database and GDS in `build/eco/` |
+| `make eco-views` | the same views of the ECO's database at 87.5 MHz in `build/handoff_eco/` |
 | `make eco-touched` | the count of cells that the ECO touched, against 3% of the frozen database's cells |
 | `python3 tests/gen_cases.py` | writes the bench's cases in `tests/cases/` from the model |
 
