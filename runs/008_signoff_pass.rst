@@ -125,3 +125,20 @@ utilization 51.9%, final 56.4%, core 5,966.88 x 1,493.10 um at 4.00:1, die
 TopMetal2, read latency 4 cycles on every path), ``make check-topmetal2``,
 ``make scan-shift`` (chains of 1,128 six times, 1,127 and 340) and ``make
 reset-x``.
+
+Rebuild from a clean checkout (run 010)
+---------------------------------------
+
+``make signoff`` then ran in a fresh clone of commit a9fd7c4 with an empty
+``build/``. Every stage ran again from synthesis at 8 threads. The routed
+database extracted exactly as run 007's (the SPEF equal line for line but
+its date), the fix rounds repeated run 008's, and the final DEF and netlist
+equalled those of run 008. The base sign-off run ended in SIGNOFF PASS with
+the same figures (setup +0.058 ns, hold +0.022 ns, 40.9 mW), the own checks
+and their seen-to-fail runs passed, and the ECO round reproduced run 009's
+final DEF, its sign-off run ended in SIGNOFF PASS and its touch count gave
+10 cells. The target ended ``13 passed, 0 failed``. The checkout was moved
+to commit 4e84fae (documents and the ECO's view recipe) during the run, and
+``make eco-views``, which the older target did not call, was run there
+afterwards. The lock check was not applicable in the clone's folder, and
+passed in runs 008 and 009.

@@ -111,3 +111,14 @@ recorded sign-off run, as ``signoff run --record`` wrote them.
      - 0 (main decks)
      - 10 cells touched
      - timing ECO to 87.5 MHz
+   * - 010
+     - a9fd7c4, then 4e84fae for the ECO's views
+     - ``make signoff`` from a clean checkout: every stage, the ECO, both
+       sign-off runs and the own checks
+     - +0.058 (ECO +0.106)
+     - 0
+     - +0.022 (ECO +0.017)
+     - 0
+     - 0 (main decks)
+     - 56.4% utilization
+     - the same final DEFs as runs 008 and 009

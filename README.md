@@ -74,11 +74,12 @@ Closed:
 - The 87.5 MHz timing ECO: one round of sizing and buffering on the
   signed-off database (`make eco`), its touch count (`make eco-touched`)
   and its own sign-off configuration (run 009).
+- `make signoff` from a clean checkout (run 010) rebuilt every stage from
+  synthesis, the ECO included, reproduced the final DEF of run 008 and the
+  ECO's of run 009 exactly, and ended `13 passed, 0 failed` with SIGNOFF
+  PASS for both configurations.
 
 Open:
-- A `make signoff` from a clean checkout of the landing commit has not
-  finished. Runs 008 and 009 were made from build folders whose stages up to
-  detailed routing carry run 007's results (see the weaknesses below).
 - The 8K and 16K deinterleaving follows the requirements' pair structure, which
   the standard uses only at 32K; at 8K and 16K the standard has a second
   odd-symbol permutation. The requirements must settle this (see the
@@ -121,10 +122,6 @@ Known limits and weaknesses:
   of them ran for over 2.5 hours on this outline without finishing (runs
   006 and 007; the other four finished clean on run 007). The density
   rules are not checked, since the block draws no metal fill.
-- Run 008 was built from the routed database of run 007: its stages up to
-  detailed routing ran at commit e9b549c and their scripts are unchanged
-  since, and the fix and final stages ran at commit a9fd7c4. A rebuild from
-  a clean checkout (`make signoff`) has not been run at that commit.
 - Hold slack at the fast corner is small in both databases (+0.022 ns at
   84 MHz), on register-to-register paths inside the pipe FIFOs. It rests on
   the flow's hold margin of 0.02 ns.
