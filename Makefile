@@ -19,7 +19,7 @@ ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/bloater_fdi/base
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(ORFS_WORK) VERILOG_FILES="$(RTL)"
 OPENROAD := openroad -no_init -no_splash -exit -threads 8
 
-.PHONY: all synth floorplan pdn place-global place cts grt route fix final views eco eco-views eco-touched eco-touched-fails signoff power-sources check-targets check-topmetal2 check-targets-fails scan-shift scan-shift-fails reset-x reset-x-synth reset-x-fails ci ci-flow check-floorplan check-floorplan-fails pictures doc-picture FORCE
+.PHONY: all drc-extra synth floorplan pdn place-global place cts grt route fix final views eco eco-views eco-touched eco-touched-fails signoff power-sources check-targets check-topmetal2 check-targets-fails scan-shift scan-shift-fails reset-x reset-x-synth reset-x-fails ci ci-flow check-floorplan check-floorplan-fails pictures doc-picture FORCE
 all: place
 FORCE:
 
@@ -375,6 +375,12 @@ signoff: $(FLOW_DIR)/final.odb views $(POWER_SOURCES)
 	run eco-touched-fails $(MAKE) --no-print-directory eco-touched-fails; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The kit's extra rule decks, run once on a release GDS. Two of them run for
+# hours on this outline.
+drc-extra: $(FLOW_DIR)/final.odb
+	signoff run signoff/bloater_fdi_drc_extra.toml --only drc -j 4 -D flow=$(FLOW_DIR) \
+	    -D layout=$(FLOW_DIR)/final --out build/signoff/drc_extra
 
 # Continuous integration
 # Every step runs, whatever the one before gave, and is counted. Each step's

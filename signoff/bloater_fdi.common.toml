@@ -80,9 +80,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops at the floorplan and stitches the chains by location after global placement"
-
-# The kit's extra rule decks are left out, as a release run leaves them out
-# above 10,000 cells. Two of them (the front-end extra rules and LU.c) ran
-# for over 2.5 hours on this outline without finishing.
-[decks]
-extra_rules = false

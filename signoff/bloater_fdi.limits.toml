@@ -68,3 +68,8 @@ max = 2.0
 [[goal]]
 figure = "bench_out_cycles_per_cell"
 max = 2.0
+
+# outline fixed at RTL freeze from 52% starting utilization: die 5,987.04 x 1,515.78 um
+[[goal]]
+figure = "die_area_um2"
+max = 9075036

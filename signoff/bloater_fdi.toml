@@ -29,3 +29,9 @@ sdc = ["constraints/bloater_fdi_shift.sdc"]
 
 [power]
 mode = "func"
+
+# The kit's extra rule decks are left out, as a release run leaves them out
+# above 10,000 cells. They run once on the release GDS through
+# signoff/bloater_fdi_drc_extra.toml.
+[decks]
+extra_rules = false

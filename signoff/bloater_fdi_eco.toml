@@ -37,8 +37,17 @@ workload = "test=workload +period_ns=11.428"
 [frozen]
 start = "$base.odb"
 keep = ["logic", "clock_tree", "pins", "outline"]
+# The grid's own layers, which no signal uses. The SRAM placement is held by
+# the touch count (make eco-touched), which fails on a moved macro.
+layers = ["TopMetal1", "TopVia1"]
 reason = "the 87.5 MHz stepping may only resize, buffer and move cells on the signed-off database"
 
 [[goal]]
 figure = "period_ns"
 max = 11.428
+
+# The kit's extra rule decks are left out, as a release run leaves them out
+# above 10,000 cells. They run once on the release GDS through
+# signoff/bloater_fdi_drc_extra.toml.
+[decks]
+extra_rules = false

@@ -64,7 +64,13 @@ proc split_clock_fanout {limit} {
         for {set group 1} {$group < $groups} {incr group} {
             set name [$inst getName]_clone_$group
             set clone [odb::dbInst_create $block [$inst getMaster] $name]
-            set clone_net [odb::dbNet_create $block $name]
+            # The net must not share the clone's name, or the SPEF name map
+            # holds one name for both and the net's parasitics are lost.
+            set net_name [string map {clkbuf_ clknet_} $name]
+            if {$net_name eq $name} {
+                set net_name clknet_$name
+            }
+            set clone_net [odb::dbNet_create $block $net_name]
             $clone_net setSigType CLOCK
             [$clone findITerm A] connect $input
             [$clone findITerm X] connect $clone_net

@@ -72,42 +72,6 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Clock buffer clones
-# The tree stage gives each clone's net the name of the clone itself. The
-# SPEF name map then holds one name for an instance and a net, and sign-off
-# found no parasitics on those nets, so the nets take clknet names.
-set renamed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![string match clkbuf_*_clone_* $name]} continue
-    set net [[$inst findITerm X] getNet]
-    if {[$net getName] ne $name} continue
-    $net rename [string map {clkbuf_ clknet_} $name]
-    incr renamed
-}
-puts "clock buffer clones renamed: $renamed"
-
-# Metal5 strap vias
-# The power grid stage puts a 3 x 2 TopVia1 array where each Metal5 strap
-# crosses a TopMetal1 strap, but the rail's own via stack from Metal1 to
-# TopMetal1 already stands there, half a pitch off. The two merge into cuts
-# that break TV1.a and TV1.b (43,760 markers in run 006), so the arrays go.
-# The straps stay joined to TopMetal1 through the rail stacks they lie on.
-if {$::env(FIX_STEP) eq "repair" && $round eq "first"} {
-    set removed 0
-    foreach net_name {VDD VSS} {
-        foreach swire [[$block findNet $net_name] getSWires] {
-            foreach box [$swire getWires] {
-                if {[$box isVia] && [$box getBlockVia] ne "NULL" && [[$box getBlockVia] getName] eq "strap_via_m5_tm1"} {
-                    odb::dbSBox_destroy $box
-                    incr removed
-                }
-            }
-        }
-    }
-    puts "strap via arrays removed: $removed"
-}
-
 # Parasitics as sign-off extracts them
 # Extraction drops the router's patches, after which detailed routing stops
 # on non-orthogonal wires (DRT-1010), so it runs in a session of its own.
@@ -133,13 +97,6 @@ remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-# Port buffers
-# Sign-off wants a buffer at every port that switches, and the flow
-# buffered only the ports whose nets repair split.
-if {$round eq "first"} {
-    buffer_ports -inputs -outputs
 }
 
 # Clock pins with slow edges

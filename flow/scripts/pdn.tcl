@@ -125,52 +125,63 @@ foreach net_name {VDD VSS} {
 # They run east-west over the band and the west end, where no SRAM supply pin
 # lies below, each right over a rail of its own net (VDD on the top edge of
 # even rows, VSS on the bottom), so no rail's via stack meets a strap of the
-# other net. Each crossing with a TopMetal1 strap of the net gets a 3 x 2
-# array of TopVia1 cuts.
+# other net. Where a TopMetal1 strap of the net crosses, the rail's own via
+# stack from Metal1 to TopMetal1 joins the two. No via array of their own is
+# drawn there, since one beside the stack merges with its cuts and breaks the
+# TopVia1 spacing rules.
 set tech [ord::get_db_tech]
 set block [ord::get_db_block]
-set via [odb::dbVia_create $block strap_via_m5_tm1]
-set params [odb::dbViaParams]
-$params setBottomLayer [$tech findLayer Metal5]
-$params setCutLayer [$tech findLayer TopVia1]
-$params setTopLayer [$tech findLayer TopMetal1]
-$params setXCutSize [um 0.42]
-$params setYCutSize [um 0.42]
-$params setXCutSpacing [um 0.42]
-$params setYCutSpacing [um 0.42]
-$params setXTopEnclosure [um 0.61]
-$params setYTopEnclosure [um 0.61]
-$params setNumCutRows 2
-$params setNumCutCols 3
-$via setViaParams $params
-
 set core [$block getCoreArea]
 set row_start [lindex [lsort -integer [lmap inst [sram_banks] {[$inst getBBox] xMin}]] 0]
 set row_bottom [[[lindex [sram_banks] 0] getBBox] yMin]
 set strap_width [um 1.8]
 set metal5 [$tech findLayer Metal5]
+set topmetal1 [$tech findLayer TopMetal1]
 foreach net_name {VDD VSS} first_row {1 2} {
     set net [$block findNet $net_name]
     set swire [lindex [$net getSWires] 0]
     set columns {}
+    set top_cuts {}
     foreach wire [$swire getWires] {
-        if {![$wire isVia] && [[$wire getTechLayer] getName] eq "TopMetal1" && [$wire getDY] > [$wire getDX]} {
-            lappend columns [list [expr {([$wire xMin] + [$wire xMax]) / 2}] [$wire yMin] [$wire yMax]]
+        if {![$wire isVia] && [$wire getTechLayer] eq $topmetal1 && [$wire getDY] > [$wire getDX]} {
+            lappend columns [list [$wire xMin] [$wire xMax] [$wire yMin] [$wire yMax]]
         }
-    }
-    set count 0
-    for {set y [expr {[$core yMin] + $first_row * [um $row_height]}]} {$y < [$core yMax] - [um $row_height]} {set y [expr {$y + [um $strap_pitch]}]} {
-        set x_end [expr {$y + $strap_width < $row_bottom - [um $macro_halo] ? [$core xMax] : $row_start - [um $macro_halo]}]
-        odb::dbSBox_create $swire $metal5 [$core xMin] [expr {$y - $strap_width / 2}] $x_end [expr {$y + $strap_width / 2}] STRIPE
-        foreach column $columns {
-            lassign $column x y_low y_high
-            if {$x > [$core xMin] + [um 2] && $x < $x_end - [um 2] && $y > $y_low && $y < $y_high} {
-                odb::dbSBox_create $swire $via $x $y STRIPE
+        if {[$wire isVia]} {
+            set via [expr {[$wire getTechVia] ne "NULL" ? [$wire getTechVia] : [$wire getBlockVia]}]
+            if {[$via getTopLayer] eq $topmetal1} {
+                lappend top_cuts [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
             }
         }
-        incr count
     }
-    puts "Metal5 straps on $net_name: $count"
+
+    set straps 0
+    set crossings 0
+    set joints 0
+    for {set y [expr {[$core yMin] + $first_row * [um $row_height]}]} {$y < [$core yMax] - [um $row_height]} {set y [expr {$y + [um $strap_pitch]}]} {
+        set x_end [expr {$y + $strap_width < $row_bottom - [um $macro_halo] ? [$core xMax] : $row_start - [um $macro_halo]}]
+        set y_low [expr {$y - $strap_width / 2}]
+        set y_high [expr {$y + $strap_width / 2}]
+        odb::dbSBox_create $swire $metal5 [$core xMin] $y_low $x_end $y_high STRIPE
+        incr straps
+
+        # Each crossing with a TopMetal1 strap must hold a rail stack's cut
+        foreach column $columns {
+            lassign $column x1 x2 c1 c2
+            if {$x2 < [$core xMin] || $x1 > $x_end || $y < $c1 || $y > $c2} continue
+            incr crossings
+            foreach cut $top_cuts {
+                lassign $cut v1 w1 v2 w2
+                if {$v1 >= $x1 && $v2 <= $x2 && $w1 < $y_high && $w2 > $y_low} {
+                    incr joints
+                    break
+                }
+            }
+        }
+    }
+    puts "Metal5 straps on $net_name: $straps, crossings with TopMetal1: $crossings, joined by a rail stack: $joints"
+    if {$joints != $crossings} {
+        error "$net_name: [expr {$crossings - $joints}] Metal5 strap crossings have no TopVia1 cut"
+    }
 }
 
 check_power_grid -net VDD

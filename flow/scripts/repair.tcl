@@ -15,6 +15,11 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # repaired on the chains too.
 unset_case_analysis [get_ports scan_en]
 
+# Port buffers
+# Sign-off wants a buffer at every port that switches.
+buffer_ports -inputs -outputs
+legalize_repaired
+
 # Slew, capacitance, fanout and long wires
 # Two rounds, the second for the nets that the moves off the macro row
 # stretched.
