@@ -421,6 +421,6 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def $(SCRIPTS)/picture.py
 	$(PYTHON_EXE) $(SCRIPTS)/picture.py $< $@ $(if $(filter place,$*),Metal1,TopMetal1,Metal5,Metal4)
 
 # The README's picture of the routed block, committed with this rule
-doc-picture: $(FLOW_DIR)/final.odb $(SCRIPTS)/picture.py
+doc-picture: $(FLOW_DIR)/final.odb $(SCRIPTS)/unit_picture.py
 	mkdir -p doc/images
-	PICTURE_WIDTH=1200 $(PYTHON_EXE) $(SCRIPTS)/picture.py $(FLOW_DIR)/final.def doc/images/routed.png Metal2,Metal3,Metal4,Metal5
+	$(PYTHON_EXE) $(SCRIPTS)/unit_picture.py $(FLOW_DIR)/final.def doc/images/routed.png

@@ -65,7 +65,8 @@ bounds that the fixes rely on, and the runs are the testbench's plusargs.
        leave no other schedule. The bound is 2 N_lone - 32,768 cycles (21,232
        for 27,000), and the design's figure 2.875 N_lone - 61,440 (about
        16,200). The README lists it as a known limit.
-     - ``workload``, ``early_close_32k``, ``fall_32k_8k``
+     - ``workload``, ``early_close_32k`` (with ``early_close_32k_8k``),
+       ``fall_32k_8k``
    * - DR5
      - The cell reset is held for 1 us while the ring writes a shadow word, and
        the write lands two cycles after the release, so a transfer accepted

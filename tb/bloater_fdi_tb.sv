@@ -273,6 +273,8 @@ module bloater_fdi_tb;
       finish_bench();
     end
     check_case_entries(path);
+    sustained = 1'b0;
+    tracking = 1'b0;
     $readmemh(path, stim);
     stim_count = int'(stim[0]);
     if (stim_count < 1 || stim_count >= STIM_DEPTH) begin
@@ -374,17 +376,21 @@ module bloater_fdi_tb;
   longint in_last = -1;
   longint stall_max = 0;
   longint stall_total = 0;
-  longint held_gap_sum = 0;
-  longint held_gap_count = 0;
+  longint valid_low = 0;
+  longint valid_low_pending = 0;
   real cell_assert_time = 0.0;
   int stall_reports = 0;
   longint out_count = 0;
-  longint out_first = -1;
-  longint out_last = -1;
   bit [3:0] pipe_transfer_now = '0;
-  longint pipe_first [4];
   longint pipe_last [4];
-  longint pipe_count [4];
+
+  // A cell departs when its last copy is taken, and the copies are told apart by their data
+  bit tracking = 1'b0;
+  int copies_left [logic [31:0]];
+  longint departed = 0;
+  longint departure_first = -1;
+  longint departure_close = -1;
+  longint window_close = 0;
   longint ready_while_idle = 0;
   longint idle_ready_mark = 0;
   bit [3:0] pipe_held = '0;
@@ -397,18 +403,15 @@ module bloater_fdi_tb;
     in_last = -1;
     stall_max = 0;
     stall_total = 0;
-    held_gap_sum = 0;
-    held_gap_count = 0;
+    valid_low = 0;
+    valid_low_pending = 0;
     stall_reports = 0;
     out_count = 0;
-    out_first = -1;
-    out_last = -1;
     in_valid_held = 1'b0;
-    for (int k = 0; k < 4; k++) begin
-      pipe_first[k] = -1;
-      pipe_last[k] = -1;
-      pipe_count[k] = 0;
-    end
+    departed = 0;
+    departure_first = -1;
+    departure_close = -1;
+    for (int k = 0; k < 4; k++) pipe_last[k] = -1;
   endtask
 
   task automatic check_pipe_cell(input int pipe, input logic [33:0] value);
@@ -447,9 +450,9 @@ module bloater_fdi_tb;
     if (in_ready && !in_valid) ready_while_idle++;
 
     if (in_transfer_now) begin
+      valid_low += valid_low_pending;
+      valid_low_pending = 0;
       if (in_count > 0 && in_valid_held) begin
-        held_gap_sum += cell_cycle - in_last;
-        held_gap_count++;
         if (cell_cycle - in_last - 2 > 0) begin
           stall_total += cell_cycle - in_last - 2;
           if (stall_reports < 20) begin
@@ -467,6 +470,7 @@ module bloater_fdi_tb;
       last_progress = cell_cycle;
     end else if (!in_valid) begin
       in_valid_held = 1'b0;
+      if (in_count > 0) valid_low_pending++;
     end
 
     for (int k = 0; k < 4; k++) begin
@@ -482,12 +486,16 @@ module bloater_fdi_tb;
       if (pipe_transfer_now[k]) begin
         check_pipe_cell(k, pipe_data[k]);
         out_count++;
-        if (out_first < 0) out_first = cell_cycle;
-        out_last = cell_cycle;
-        if (pipe_first[k] < 0) pipe_first[k] = cell_cycle;
         pipe_last[k] = cell_cycle;
-        pipe_count[k]++;
         last_progress = cell_cycle;
+        if (tracking && copies_left.exists(pipe_data[k][31:0])) begin
+          copies_left[pipe_data[k][31:0]]--;
+          if (copies_left[pipe_data[k][31:0]] == 0) begin
+            departed++;
+            if (departed == 1) departure_first = cell_cycle;
+            if (departed == window_close) departure_close = cell_cycle;
+          end
+        end
       end
       pipe_held[k] = pipe_valid[k] && !pipe_ready[k] && rst_cell_n;
       pipe_held_data[k] = pipe_data[k];
@@ -710,6 +718,13 @@ module bloater_fdi_tb;
   logic [63:0] input_current;
   int gap_percent = 0;
 
+  // In a sustained case a subframe's first cell waits until the ring entries ahead of it are done
+  bit sustained = 1'b0;
+  int ring_issued = 0;
+  int ring_done = 0;
+  int subframe_ring_marks [$];
+  int input_ring_mark = 0;
+
   function automatic bit input_done();
     return cell_queue.size() == 0 && !input_have && input_idle_left == 0;
   endfunction
@@ -724,6 +739,7 @@ module bloater_fdi_tb;
       end
       if (input_abort) begin
         cell_queue.delete();
+        subframe_ring_marks.delete();
         input_have = 1'b0;
         input_idle_left = 0;
         in_valid = 1'b0;
@@ -734,6 +750,10 @@ module bloater_fdi_tb;
             input_idle_left = int'(input_current[31:0]);
           end else begin
             input_have = 1'b1;
+            input_ring_mark = 0;
+            if (sustained && input_current[41] && subframe_ring_marks.size() > 0) begin
+              input_ring_mark = subframe_ring_marks.pop_front();
+            end
             input_idle_left = int'(input_current[59:52]);
             if (gap_percent > 0 && random_range(0, 99) < gap_percent) begin
               input_idle_left += random_range(1, 6);
@@ -742,7 +762,7 @@ module bloater_fdi_tb;
         end
         if (input_idle_left > 0) begin
           input_idle_left--;
-        end else if (input_have && !in_valid) begin
+        end else if (input_have && !in_valid && ring_done >= input_ring_mark) begin
           in_valid = 1'b1;
           in_data = input_current[31:0];
           in_symbol_start = input_current[40];
@@ -822,6 +842,9 @@ module bloater_fdi_tb;
   // Stimulus execution
   int preoffered = -1;
   bit case_abort = 1'b0;
+  longint cells_pushed = 0;
+  logic [63:0] ring_work [$];
+  longint ring_work_cells [$];
 
   // Ring entries of a case that a cell reset has aborted are dropped
   task automatic case_ring_entry(input logic [3:0] kind, input logic [15:0] address, input logic [31:0] data);
@@ -850,6 +873,24 @@ module bloater_fdi_tb;
     end
   endtask
 
+  // Ring entries of a sustained case, each once the cells ahead of it in the case have been taken
+  task automatic ring_runner();
+    logic [63:0] entry;
+    longint cells;
+    forever begin
+      while (ring_work.size() == 0) @(posedge clk_cell);
+      entry = ring_work.pop_front();
+      cells = ring_work_cells.pop_front();
+      while (in_count < cells) @(posedge clk_cell);
+      case_ring_entry(entry[63:60], entry[47:32], entry[31:0]);
+      ring_done++;
+    end
+  endtask
+
+  task automatic wait_ring_done();
+    while (ring_done < ring_issued) @(posedge clk_cell);
+  endtask
+
   task automatic execute_entry(input int index);
     logic [63:0] entry;
     logic [3:0] kind;
@@ -857,15 +898,27 @@ module bloater_fdi_tb;
     kind = entry[63:60];
     case (kind)
       4'd0, 4'd4: begin
+        if (sustained && kind == 4'd0 && entry[41]) subframe_ring_marks.push_back(ring_issued);
+        if (kind == 4'd0) cells_pushed++;
         if (index != preoffered) cell_queue.push_back(entry);
         while (cell_queue.size() > 4 && !case_abort) @(posedge clk_cell);
       end
       4'd1, 4'd3, 4'd6: begin
-        if (index > preoffered) wait_input_done();
-        case_ring_entry(kind, entry[47:32], entry[31:0]);
+        if (sustained) begin
+          ring_work.push_back(entry);
+          ring_work_cells.push_back(cells_pushed);
+          ring_issued++;
+        end else begin
+          if (index > preoffered) wait_input_done();
+          case_ring_entry(kind, entry[47:32], entry[31:0]);
+        end
       end
       4'd5: begin
+        wait_ring_done();
         drain_outputs(longint'(entry[31:0]));
+      end
+      4'd7: begin
+        sustained = 1'b1;
       end
       default: begin
         fail($sformatf("stimulus entry %0d: unknown kind %0d", index, kind));
@@ -879,6 +932,7 @@ module bloater_fdi_tb;
       execute_entry(index);
     end
     wait_input_done();
+    wait_ring_done();
   endtask
 
   function automatic int first_cell_entry();
@@ -899,6 +953,7 @@ module bloater_fdi_tb;
 
   task automatic start_case_counts();
     for (int k = 0; k < 4; k++) received[k] = 0;
+    cells_pushed = 0;
     reset_measurements();
   endtask
 
@@ -975,32 +1030,77 @@ module bloater_fdi_tb;
     repeat (2) @(posedge clk_ring);
   endtask
 
-  // Test: sustained workload
+  // Every pipe copy of a cell carries the same data, and no pipe sees one data word twice
+  task automatic load_departures();
+    bit seen [logic [31:0]];
+    logic [33:0] word;
+    logic [31:0] key;
+    copies_left.delete();
+    for (int k = 0; k < 4; k++) begin
+      seen.delete();
+      for (int i = 0; i < expected_count[k]; i++) begin
+        word = expected_cell(k, i);
+        key = word[31:0];
+        if (seen.exists(key)) begin
+          fail($sformatf("pipe %0d takes data %08h twice, so its departures can't be told apart", k, key));
+          return;
+        end
+        seen[key] = 1'b1;
+        if (copies_left.exists(key)) copies_left[key]++;
+        else copies_left[key] = 1;
+      end
+    end
+    tracking = 1'b1;
+  endtask
+
+  // Test: sustained workload, whose first entry gives the model's output window and the departures in it
   task automatic test_workload(input string name);
+    longint cells;
+    longint model_window;
+    longint window;
     real in_rate;
     real out_rate;
     load_case(name);
+    if (stim[1][63:60] != 4'd7) begin
+      fail({"case ", name, " is not marked sustained in its first entry"});
+      return;
+    end
+    model_window = longint'(stim[1][59:32]);
+    window_close = longint'(stim[1][31:0]);
+    load_departures();
+    cells = longint'(copies_left.size());
     run_case(name);
-    // Only gaps in which in_valid stayed high count, since the ring accesses of the case pause the source
-    in_rate = held_gap_count > 0 ? real'(held_gap_sum) / real'(held_gap_count) : 0.0;
-    out_rate = out_count > 1 ? real'(out_last - out_first) / real'(out_count - 1) : 0.0;
-    $display("FIGURE in_cycles_per_cell %0.6f", in_rate);
-    $display("FIGURE in_cycles_per_cell_with_pauses %0.4f", in_count > 1 ?
-             real'(in_last - in_first) / real'(in_count - 1) : 0.0);
-    $display("FIGURE in_held_transfers %0d", held_gap_count);
-    $display("FIGURE in_stall_total_cycles %0d", stall_total);
-    $display("FIGURE out_cycles_per_cell %0.4f", out_rate);
-    for (int k = 0; k < 4; k++) begin
-      if (pipe_count[k] > 1) begin
-        $display("FIGURE out_cycles_per_cell_pipe%0d %0.4f", k,
-                 real'(pipe_last[k] - pipe_first[k]) / real'(pipe_count[k] - 1));
+
+    // The last symbol is left out, since it is read out faster once the input stops
+    window = departure_close - departure_first;
+    in_rate = in_count > 1 ? real'(in_last - in_first) / real'(in_count - 1) : 0.0;
+    out_rate = window_close > 1 ? real'(window) / real'(window_close - 1) : 0.0;
+    // A figure that can't be measured is not printed, so that it can't pass as a number
+    if (in_count < 2) begin
+      fail("workload took fewer than two input cells");
+    end else begin
+      $display("FIGURE in_cycles_per_cell %0.6f", in_rate);
+      $display("FIGURE in_valid_low_cycles %0d", valid_low);
+      $display("FIGURE in_stall_total_cycles %0d", stall_total);
+      $display("FIGURE in_span_cycles %0d", in_last - in_first);
+    end
+    if (window_close < 2 || window_close > cells || departure_close < 0) begin
+      fail($sformatf("output window of %0d cells does not fit the %0d departures", window_close, cells));
+    end else begin
+      $display("FIGURE out_cycles_per_cell %0.6f", out_rate);
+      $display("FIGURE out_window_cells %0d", window_close);
+      $display("FIGURE out_window_cycles %0d", window);
+      $display("FIGURE out_window_model_cycles %0d", model_window);
+      if (window * 1000 > model_window * 1001) begin
+        fail($sformatf("output window of %0d cycles is more than 0.1%% longer than the model's %0d", window,
+                       model_window));
       end
     end
-    $display("FIGURE in_stall_max_cycles %0d", stall_max);
     $display("FIGURE cycles %0d", cell_cycle);
-    if (in_count < 2 || out_count < 2) fail("workload moved fewer than two cells");
-    if (in_rate > 2.0) fail($sformatf("input rate %0.6f cycles a cell is above 2.0", in_rate));
-    if (out_rate > 2.0) fail($sformatf("output rate %0.6f cycles a cell is above 2.0", out_rate));
+
+    if (valid_low > 0) fail($sformatf("in_valid low for %0d cycles between the first and the last input cell", valid_low));
+    if (stall_total > 0) fail($sformatf("input stalled for %0d cycles, the schedule model for none", stall_total));
+    if (departed != cells) fail($sformatf("%0d cells departed, the case has %0d", departed, cells));
   endtask
 
   // Test: the input stall of a case against its bound
@@ -1850,6 +1950,7 @@ module bloater_fdi_tb;
       end
       ring_driver();
       cell_driver();
+      ring_runner();
       watchdog();
     join_none
 
@@ -1874,7 +1975,12 @@ module bloater_fdi_tb;
         cell_reset_quiet();
         test_tiny_held();
       end
-      "early_close_32k", "fall_32k_8k": test_stall(case_name);
+      "early_close_32k": begin
+        test_stall(case_name);
+        cell_reset_quiet();
+        test_stall("early_close_32k_8k");
+      end
+      "fall_32k_8k": test_stall(case_name);
       "reset_cell": test_reset_cell(case_name);
       "reset_ring": test_reset_ring(case_name);
       "reset_both": test_reset_both(case_name);

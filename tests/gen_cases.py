@@ -2,6 +2,7 @@
 """Writes the testbench case files in tests/cases/ from the reference model."""
 
 import argparse
+import bisect
 import os
 import random
 import sys
@@ -24,19 +25,26 @@ KIND_READ = 3
 KIND_IDLE = 4
 KIND_DRAIN = 5
 KIND_WRITE_ERROR = 6
+KIND_SUSTAINED = 7
 
-# Cycles of clk_cell that one ring access is assumed to pause the cell stream.
+# Cycles of clk_cell that one ring access is assumed to take
 RING_ACCESS_CYCLES = 120
 
 # A shadow write must come this many cycles after the commit point it depends on,
 # and a refused one this many cycles before it, in the schedule model's timing.
+# In a sustained case a ring access must also end this many cycles before the
+# next subframe's first cell is offered, since that cell waits for it.
 COMMIT_MARGIN = 1500
 
 K8, K16, K32 = tables.FFT_8K, tables.FFT_16K, tables.FFT_32K
 
 
 class Case:
-    def __init__(self, name, map_entries, seed):
+    """A sustained case runs its ring accesses beside the cell stream instead of
+    pausing the source for them, and holds in_valid high from its first cell to
+    its last."""
+
+    def __init__(self, name, map_entries, seed, sustained=False):
         self.name = name
         self.map_entries = map_entries
         self.random = random.Random(seed)
@@ -53,6 +61,13 @@ class Case:
         self.mode_locked = False
         self.drained = None
         self.drain_points = []
+        self.sustained = sustained
+        self.cells_sent = 0
+        self.stall_bound = None
+        self.ring_accesses = []
+        self.window = None
+        if sustained:
+            self.stim.append((KIND_SUSTAINED, 0, 0))
 
     # register ring
     def write(self, address, data):
@@ -72,8 +87,8 @@ class Case:
         ok = self.regs.write(address, data)
         if shadow_or_commit and self.maps:
             self.ring_events.append((len(self.gaps), ok, len(self.maps) - 1,
-                                     self.pause, self.drained))
-        self.pause += RING_ACCESS_CYCLES
+                                     self.pause, self.drained, len(self.ring_accesses)))
+        self._ring_access()
         if not ok:
             return False
         if address == regs.MODE:
@@ -94,8 +109,14 @@ class Case:
     def read(self, address, expected=None):
         if expected is None:
             expected = self.register_value(address)
-        self.pause += RING_ACCESS_CYCLES
+        self._ring_access()
         self.stim.append((KIND_READ, address, expected))
+
+    def _ring_access(self):
+        if self.sustained:
+            self.ring_accesses.append((len(self.gaps), self.pause, self.drained is not None))
+        else:
+            self.pause += RING_ACCESS_CYCLES
 
     def register_value(self, address):
         if address == regs.ID:
@@ -145,7 +166,11 @@ class Case:
 
     # cell stream
     def cell(self, data, symbol_start=False, subframe_start=False, fft=K8, idle=0):
+        if self.sustained and (self.drain_points or (idle and self.cells_sent)):
+            raise ValueError(f"{self.name}: the source must stay valid from the first cell "
+                             f"to the last")
         self.mode_locked = True
+        self.cells_sent += 1
         if idle > 255:
             self.idle(idle - 255)
             idle = 255
@@ -164,6 +189,8 @@ class Case:
         self.drained = None
 
     def idle(self, cycles):
+        if self.sustained:
+            raise ValueError(f"{self.name}: a sustained case has no idle source cycles")
         self.pause += cycles
         self.stim.append((KIND_IDLE, cycles))
 
@@ -202,6 +229,8 @@ class Case:
             raise ValueError(f"{self.name}: the last symbol is incomplete")
         self._build_outputs()
         self._check_timing()
+        if self.sustained:
+            self._check_sustained()
         if final_status:
             if conflict is None:
                 conflict = self.demux_status & regs.MAP_CONFLICT
@@ -224,6 +253,8 @@ class Case:
         self.streams, positions, self.demux_status = fdi_demux.pipe_streams(
             subframes, self.maps, self.regs.mode)
         self.total_in = sum(symbol.count for symbol in symbols)
+        if self.sustained:
+            self._output_window(positions)
         for stim_index, complete in self.drains:
             total = 0
             if complete:
@@ -246,14 +277,20 @@ class Case:
                 switch_reads[map_number] = stats.first_read
                 switch_symbols[map_number] = symbol.number
         stats = self.schedule.stats
-        for cell_index, accepted, map_number, pause, drained in self.ring_events:
-            previous = accept[cell_index - 1] + 1 if cell_index else 0
-            if drained is not None:
-                if switch_symbols.get(map_number, 1 << 30) < drained:
+        times = self._ring_times(accept) if self.sustained else None
+        for cell_index, accepted, map_number, pause, drained, access in self.ring_events:
+            if self.sustained:
+                when = times[access][0]
+                if when is None:
                     continue
-                previous = max(previous, max((stats[n].last_read for n in range(drained)),
-                                             default=0))
-            when = previous + pause
+            else:
+                previous = accept[cell_index - 1] + 1 if cell_index else 0
+                if drained is not None:
+                    if switch_symbols.get(map_number, 1 << 30) < drained:
+                        continue
+                    previous = max(previous, max((stats[n].last_read for n in range(drained)),
+                                                 default=0))
+                when = previous + pause
             clear = switch_reads.get(map_number)
             if accepted and clear is not None and when < clear + COMMIT_MARGIN:
                 raise ValueError(f"{self.name}: shadow write at cycle {when} too close to "
@@ -261,6 +298,81 @@ class Case:
             if not accepted and clear is not None and when + COMMIT_MARGIN > clear:
                 raise ValueError(f"{self.name}: refused write at cycle {when} too close to "
                                  f"the commit point at {clear}")
+
+    def _ring_times(self, accept):
+        """Start and end cycle of each ring access of a sustained case, queued behind
+        the access before it. Accesses ahead of the first cell, which that cell waits
+        for, and after a drain get None."""
+        times = []
+        free = 0
+        for cell_index, pause, after_drain in self.ring_accesses:
+            if cell_index == 0 or after_drain:
+                times.append((None, None))
+                continue
+            start = max(accept[cell_index - 1] + 1 + pause, free)
+            free = start + RING_ACCESS_CYCLES
+            times.append((start, free))
+        return times
+
+    def _check_sustained(self):
+        stats = self.schedule.stats
+        stalled = [symbol.number for symbol, row in zip(self.symbols, stats) if row.stall]
+        if stalled:
+            raise ValueError(f"{self.name}: the model stalls the input before symbols {stalled}")
+
+        # Output window from the first read to the last before the last symbol
+        self.model_window = stats[-2].last_read - stats[0].first_read
+        self.stim[0] = (KIND_SUSTAINED, self.model_window, self.window[0])
+
+        # The ring accesses ahead of each subframe's first cell must end before it is offered
+        accept = self.schedule.accept_cycles
+        times = self._ring_times(accept)
+        self.recommits = []
+        first = 0
+        previous = 0
+        commit_point = None
+        for symbol, row in zip(self.symbols, stats):
+            if symbol.index == 0 and first > 0:
+                group = [(start, end) for (cell_index, _, _), (start, end)
+                         in zip(self.ring_accesses, times)
+                         if start is not None and previous < cell_index <= first]
+                if group:
+                    offered = max(accept[first - 1] + 1 + self.gaps[first],
+                                  accept[first - 1] + 2)
+                    begin = min(start for start, _ in group)
+                    finish = max(end for _, end in group)
+                    self.recommits.append((symbol.number, commit_point, begin, finish, offered))
+                    if finish + COMMIT_MARGIN > offered:
+                        raise ValueError(f"{self.name}: ring access ends at cycle {finish}, "
+                                         f"too close to symbol {symbol.number} offered at "
+                                         f"{offered}")
+                previous = first
+            if symbol.index == 0:
+                commit_point = row.first_read
+            first += symbol.count
+
+    def _output_window(self, positions):
+        """Departing cells (cells that some pipe takes) before the last symbol in read
+        order, for the output figure. The bench tells cells apart by their data."""
+        data = {}
+        for pipe, stream in zip(positions, self.streams):
+            for position, word in zip(pipe, stream):
+                data[position] = word & 0xFFFF_FFFF
+        if len(set(data.values())) != len(data):
+            raise ValueError(f"{self.name}: two departing cells carry the same data")
+        if len(data) != self.total_in:
+            raise ValueError(f"{self.name}: every cell must go to a pipe, so that the model's "
+                             f"read cycles give the output window")
+        last_subframe = self.symbol_end[-1][0]
+        last_start = 0
+        if len(self.symbol_end) > 1 and self.symbol_end[-2][0] == last_subframe:
+            last_start = self.symbol_end[-2][1]
+        closing = sum(1 for subframe, c in data
+                      if subframe < last_subframe or (subframe == last_subframe
+                                                      and c < last_start))
+        if closing < 2:
+            raise ValueError(f"{self.name}: no output window before the last symbol")
+        self.window = (closing, len(data))
 
     def write_files(self, folder, header):
         with open(os.path.join(folder, f"{self.name}_stim.hex"), "w") as stim:
@@ -275,6 +387,11 @@ class Case:
                 for word in self.streams[pipe]:
                     out.write(f"{word:09x}\n")
 
+        if self.stall_bound is not None:
+            with open(os.path.join(folder, f"{self.name}_bound.hex"), "w") as bound:
+                bound.write(f"// {self.name} input stall bound in clk_cell cycles: {header}\n")
+                bound.write(f"1\n{self.stall_bound:x}\n")
+
     def total_out(self):
         return sum(len(stream) for stream in self.streams)
 
@@ -287,6 +404,9 @@ def encode(entry):
     if kind in (KIND_WRITE, KIND_READ, KIND_WRITE_ERROR):
         _, address, data = entry
         return (kind << 60) | (address << 32) | (data & 0xFFFF_FFFF)
+    if kind == KIND_SUSTAINED:
+        _, model_window, closing = entry
+        return (kind << 60) | (model_window << 32) | closing
     return (kind << 60) | (entry[1] & 0xFFFF_FFFF)
 
 
@@ -308,18 +428,70 @@ def disabled():
 
 
 # cases
-def case_workload(map_entries):
-    case = Case("workload", map_entries, 11)
+def workload_map():
     whole = 0xFF_FFFF
-    case.program(profile_of([5000, 6000, 6000, 6000, 5500]), {
+    return {
         0: entry(0, whole, whole, 0, 1),
         1: entry(100, 300, 1000, 1, 60),
         2: entry(150, 500, 1000, 2, 60, layer=1),
         3: entry(5000, 7, 13, 3, 2000),
         4: entry(40_000, 4000, 0, 3, 5, layer=1),
         5: entry(70_000, 1000, 1500, 1, 8, layer=1),
-    })
+    }
 
+
+# The host writes the next subframe's profile while the cells flow. Each rewrite
+# starts halfway between COMMIT_MARGIN after the commit point of the subframe in
+# flight and the latest start at which its accesses still end COMMIT_MARGIN ahead
+# of the next subframe. The places come from the schedule model of the layout
+# alone, since in a sustained case the ring never holds up the cells, and finish()
+# checks them again on the exact stream.
+def recommit_places(layout):
+    symbols = []
+    for subframe, (fft, counts) in enumerate(layout):
+        for index, count in enumerate(counts):
+            symbols.append(fdi_deint.Symbol(len(symbols), subframe, index, fft, count,
+                                            complete=True))
+    result = fdi_memory.Schedule(symbols).run()
+    accept = result.accept_cycles
+    firsts = [number for number, symbol in enumerate(symbols) if symbol.index == 0]
+    starts = np.cumsum([0] + [symbol.count for symbol in symbols])
+    accesses = len(regs.PROFILE_MASKS) + 1
+    places = []
+    for subframe, (first, following) in enumerate(zip(firsts, firsts[1:])):
+        earliest = result.stats[first].first_read + COMMIT_MARGIN
+        latest = (result.stats[following].first_accept - COMMIT_MARGIN
+                  - accesses * RING_ACCESS_CYCLES)
+        if earliest > latest:
+            raise ValueError(f"subframe {subframe}: no room for the next profile between "
+                             f"cycles {earliest} and {latest}")
+        cell = bisect.bisect_left(accept, (earliest + latest) // 2 - 1) + 1
+        symbol = int(np.searchsorted(starts, cell, side="right")) - 1
+        places.append((symbol - first, cell - int(starts[symbol])))
+    return places
+
+
+def sustained_subframes(case, layout, sent=None):
+    places = recommit_places(layout)
+    for number, (fft, counts) in enumerate(layout):
+        hooks = {}
+        if number + 1 < len(layout):
+            following = layout[number + 1][1]
+
+            def recommit(following=following):
+                case.commit_point_passed()
+                case.program(profile_of(following))
+            hooks[places[number]] = recommit
+        case.subframe(fft, counts, (sent or {}).get(number), hooks)
+
+
+# A lone symbol's subframe is read, and its commit point reached, only once the symbol
+# is complete, so nothing can be committed behind it without pausing the source. The
+# lone 32K symbol therefore closes the workload, and early_close_32k_8k takes the
+# boundary after it.
+def case_workload(map_entries):
+    case = Case("workload", map_entries, 11, sustained=True)
+    case.program(profile_of([5000, 6000, 6000, 6000, 5500]), workload_map())
     layout = [
         (K8, [5000, 6000, 6000, 6000, 5500]),
         (K16, [12000, 13000, 11000]),
@@ -328,29 +500,9 @@ def case_workload(map_entries):
         (K32, [27000, 25000]),
         (K8, [6000, 6500, 6500, 6500]),
         (K8, [5000, 5000]),
-        # The lone 32K symbol and the 8K pair after it leave 6 cells free, so the odd 8K
-        # symbol still goes into free space while the lone symbol is being read.
         (K32, [24000]),
-        (K8, [4100, 4662]),
     ]
-    sent = {0: [5000, 6000, 6000, 6010, 5500]}
-    for number, (fft, counts) in enumerate(layout):
-        hooks = {}
-        recommit = None
-        if number + 1 < len(layout):
-            following = layout[number + 1][1]
-
-            def recommit(following=following):
-                case.commit_point_passed()
-                case.program(profile_of(following))
-            if len(counts) > 1:
-                hooks[(len(counts) - 1, counts[-1] - 500)] = recommit
-        case.subframe(fft, counts, sent.get(number), hooks)
-
-        # A lone symbol is read, and its commit point reached, only once it is complete
-        if recommit and len(counts) == 1:
-            case.idle(2000)
-            recommit()
+    sustained_subframes(case, layout, sent={0: [5000, 6000, 6000, 6010, 5500]})
     case.finish()
     return case
 
@@ -503,6 +655,32 @@ def case_early_close_32k(map_entries):
     return case
 
 
+# The lone 32K symbol and the 8K pair after it leave 6 cells free, so the odd 8K
+# symbol still goes into free space while the lone symbol is being read
+def case_early_close_32k_8k(map_entries):
+    case = Case("early_close_32k_8k", map_entries, 19)
+    case.program(profile_of([5000, 5000]), workload_map())
+
+    def lone_profile():
+        case.commit_point_passed()
+        case.program(profile_of([24000]))
+    case.subframe(K8, [5000, 5000], hooks={(1, 2500): lone_profile})
+    case.subframe(K32, [24000])
+
+    case.idle(2000)
+    case.commit_point_passed()
+    case.program(profile_of([4100, 4662]))
+    case.subframe(K8, [4100, 4662])
+    case.finish()
+    lone, even, odd = (symbol.count for symbol in case.symbols[2:])
+    if lone + even + odd > fdi_memory.CELLS:
+        raise ValueError("early_close_32k_8k: the 8K pair does not fit beside the lone symbol")
+    if any(stats.stall for stats in case.schedule.stats):
+        raise ValueError("early_close_32k_8k: the model stalls the 8K pair")
+    case.stall_bound = 0
+    return case
+
+
 def case_fall_32k_8k(map_entries):
     case = Case("fall_32k_8k", map_entries, 16)
     case.program(profile_of([27000, 27000]), {0: entry(0, 0xFF_FFFF, 0, 0, 1),
@@ -652,7 +830,8 @@ def conflict_of(case, cells):
 
 
 CASES = (case_workload, case_pair_unequal, case_gaps, case_map_switch,
-         case_early_close_32k, case_fall_32k_8k, case_resets, case_registers)
+         case_early_close_32k, case_early_close_32k_8k, case_fall_32k_8k, case_resets,
+         case_registers)
 
 
 def stall_rows(case):
@@ -684,8 +863,9 @@ def main():
 
 
 PURPOSE = {
-    "workload": "sources always valid, sinks always ready, every boundary kind that fits, "
-                "a 32K early close that leaves 6 cells free",
+    "workload": "source always valid, sinks always ready, ring accesses beside the cells, "
+                "every boundary kind that fits, ends on a lone 32K symbol",
+    "early_close_32k_8k": "lone 32K symbol followed by an 8K pair that leaves 6 cells free",
     "pair_unequal": "8K pairs with N_odd below and above N_even, short and long symbols, "
                     "counts below the standard's range",
     "gaps": "input gaps inside odd symbols (32K in place, 8K), pipe 1 disabled, map conflict",
@@ -715,26 +895,37 @@ def readme_text(cases, map_entries):
         "Every NAME_stim.hex and NAME_pipe<k>.hex holds a comment line, the entry count",
         "and the entries. The [31:0] field of a drain entry (kind 5) holds the number",
         "of pipe entries, over all four pipes, that must have left the block by then.",
-        "Each case ends with a drain and a read of STATUS.",
+        "Each case ends with a drain and a read of STATUS. NAME_bound.hex, where it",
+        "exists, holds the count 1 and the case's input stall bound in clk_cell cycles.",
         "",
-        "Model cycles assume one cell in every two cycles and no ring pauses. The",
+        "The workload is sustained: its first entry (kind 7) holds the model's output",
+        "window in cycles in [59:32] and the number of departing cells before the last",
+        "symbol in [31:0]. Its ring entries run beside the cell stream, each once the",
+        "cells ahead of it in the file have been taken, and the first cell of a",
+        "subframe waits until the ring entries ahead of it are done. A departing cell",
+        "is one that at least one pipe takes, and every cell of the workload departs.",
+        "",
+        "Model cycles assume one cell in every two cycles. In every case but the",
+        f"workload the source pauses {RING_ACCESS_CYCLES} cycles for each ring access, while the",
+        "workload's accesses take no cycles from the cell stream. The",
         "subframes of pair_unequal with 1500/2500, 4/3 and 3/4 cells are below the",
         "standard's smallest count, so their read rate is below one cell a cycle and",
         "is not a throughput figure. In map_switch the refused writes (kind 6) come",
         "four cells into the second subframe while the output is still in the first",
         "one, more than 1,500 cycles before the commit point in the model.",
         "",
-        "case             entries  cells in  pipe0   pipe1   pipe2   pipe3   model cycles  purpose",
+        "case                entries  cells in  pipe0   pipe1   pipe2   pipe3   model cycles  "
+        "purpose",
     ]
     for case in cases:
         counts = " ".join(f"{len(stream):<7d}" for stream in case.streams)
-        lines.append(f"{case.name:<16} {len(case.stim):<8d} {case.total_in:<9d} {counts} "
+        lines.append(f"{case.name:<19} {len(case.stim):<8d} {case.total_in:<9d} {counts} "
                      f"{case.schedule.cycles:<13d} {PURPOSE[case.name]}")
     by_name = {case.name: case for case in cases}
     lines.append("")
     lines.append("Input stall cycles in the schedule model (in_valid high, in_ready low, beyond")
     lines.append("the one-in-two pattern), charged to the symbol after each boundary:")
-    for name in ("workload", "early_close_32k", "fall_32k_8k"):
+    for name in ("workload", "early_close_32k", "early_close_32k_8k", "fall_32k_8k"):
         if name not in by_name:
             continue
         lines.append("")
@@ -743,6 +934,25 @@ def readme_text(cases, map_entries):
         for number, fft, index, count, kind, stall, region in stall_rows(by_name[name]):
             lines.append(f"  {number:<7d} {fft:<4} {index:<6d} {count:<6d} {region:<9} "
                          f"{stall:<6d} {kind}")
+    if "workload" in by_name:
+        case = by_name["workload"]
+        closing, departing = case.window
+        lines += ["",
+                  "workload ring accesses, in model cycles: the commit point that the writes",
+                  "wait for (first read of the subframe in flight), the first access, the end",
+                  f"of the last one ({RING_ACCESS_CYCLES} cycles each) and the next subframe's "
+                  "first cell:",
+                  "  symbol  commit point  first access  last ends  next offered"]
+        for number, commit_point, begin, finish, offered in case.recommits:
+            lines.append(f"  {number:<7d} {commit_point:<13d} {begin:<13d} {finish:<10d} "
+                         f"{offered}")
+        lines += ["",
+                  f"workload output window: {closing} of the {departing} departing cells "
+                  "come before",
+                  f"the last symbol, and the model reads them over {case.model_window} "
+                  "cycles, which gives",
+                  f"{case.model_window} / ({closing} - 1) = "
+                  f"{case.model_window / (closing - 1):.4f} cycles a cell."]
     if "early_close_32k" in by_name:
         case = by_name["early_close_32k"]
         lone = case.symbols[0].count
@@ -755,6 +965,20 @@ def readme_text(cases, map_entries):
                   "2 (32768 - N_lone) cycles and then waits until the lone symbol's permuted",
                   "read ends, about N_lone cycles after it became readable, so the stall is",
                   "near 3 N_lone - 65536 plus bank waits, within 2 N_lone - 32768."]
+    if "early_close_32k_8k" in by_name:
+        case = by_name["early_close_32k_8k"]
+        lone, even, odd = (symbol.count for symbol in case.symbols[2:])
+        stall = sum(stats.stall for stats in case.schedule.stats[3:])
+        lines += ["",
+                  f"early_close_32k_8k: the lone symbol has {lone} cells and the 8K pair",
+                  f"after it {even} and {odd}, {lone + even + odd} cells in all. The model "
+                  f"stalls the pair",
+                  f"for {stall} cycles, and the bound is {case.stall_bound} "
+                  "(early_close_32k_8k_bound.hex).",
+                  "Derivation: while the lone symbol is read in permuted order the frontier",
+                  "stays at its base. The even symbol is written linearly behind it, and the",
+                  "odd symbol needs its whole region free at its first cell, which holds",
+                  "whenever N_lone + N_even + N_odd is at most 32768."]
     if "fall_32k_8k" in by_name:
         case = by_name["fall_32k_8k"]
         odd_32k = case.symbols[1].count
