@@ -151,7 +151,9 @@ $(FLOW_DIR)/fix.odb: $(FLOW_DIR)/fix.stamp
 	FIX_ROUND=first FIX_STEP=extract $(OPENROAD) -log $(FLOW_DIR)/fix_first_extract.log $(SCRIPTS)/fix.tcl
 	FIX_ROUND=first FIX_STEP=repair $(OPENROAD) -log $(FLOW_DIR)/fix_first.log $(SCRIPTS)/fix.tcl
 	FIX_ROUND=second FIX_STEP=extract $(OPENROAD) -log $(FLOW_DIR)/fix_second_extract.log $(SCRIPTS)/fix.tcl
-	FIX_ROUND=second FIX_STEP=repair $(OPENROAD) -log $(FLOW_DIR)/fix.log $(SCRIPTS)/fix.tcl
+	FIX_ROUND=second FIX_STEP=repair $(OPENROAD) -log $(FLOW_DIR)/fix_second.log $(SCRIPTS)/fix.tcl
+	FIX_ROUND=third FIX_STEP=extract $(OPENROAD) -log $(FLOW_DIR)/fix_third_extract.log $(SCRIPTS)/fix.tcl
+	FIX_ROUND=third FIX_STEP=repair $(OPENROAD) -log $(FLOW_DIR)/fix.log $(SCRIPTS)/fix.tcl
 
 fix: $(FLOW_DIR)/fix.odb
 

@@ -3,9 +3,12 @@
 source $::env(SCRIPTS)/util.tcl
 source $::env(SCRIPTS)/settings.tcl
 
-# Two rounds, each on its own extraction. New nets of the first round are
-# routed longer than their estimates (one buffer of 1 drove 358 fF against
-# 300 in run 007), so the second round repairs them on their real routes.
+# Three rounds, each on its own extraction. A round sees its new nets without
+# any wire, so they are routed longer than it assumed (one buffer of 1 drove
+# 358 fF against 300 in run 007), and the next round repairs them on their
+# real routes. Run 012 ended after two rounds with a buffer of 1 that the
+# second round had put on a 430 um net (1.6 ns at an SRAM pin) and a read data
+# net that its moves had stretched to 66 fF, so a third round follows.
 set round $::env(FIX_ROUND)
 
 # Nets whose extracted resistors leave a pin apart from the others
@@ -59,13 +62,16 @@ proc spef_root {tree node} {
     return $node
 }
 
-set inputs {first route second fix_first}
+set inputs {first route second fix_first third fix_second}
 read_db $::env(FLOW_DIR)/[dict get $inputs $round].odb
 read_corners
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 source $::env(SCRIPTS)/rc.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Only strong buffers, since a new net's length is unknown until it is routed
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 set block [ord::get_db_block]
 set_routing_layers -signal $min_route_layer-$max_signal_layer -clock $min_route_layer-$max_signal_layer
 foreach {layer adjustment} $route_adjustments {
@@ -201,4 +207,4 @@ while {[check_antennas] && $rounds < 3} {
 }
 check_antennas -report_file $::env(FLOW_DIR)/fix_${round}_antennas.rpt
 
-stage_done [dict get {first fix_first second fix} $round]
+stage_done [dict get {first fix_first second fix_second third fix} $round]
