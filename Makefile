@@ -19,7 +19,7 @@ ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/bloater_fdi/base
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(ORFS_WORK) VERILOG_FILES="$(RTL)"
 OPENROAD := openroad -no_init -no_splash -exit -threads 8
 
-.PHONY: all drc-extra synth floorplan pdn place-global place cts grt route fix final views eco eco-views eco-touched eco-touched-fails signoff power-sources check-targets check-topmetal2 check-targets-fails scan-shift scan-shift-fails reset-x reset-x-synth reset-x-fails ci ci-flow check-floorplan check-floorplan-fails pictures doc-picture FORCE
+.PHONY: all drc-extra synth floorplan pdn place-global place cts grt route fix pins final views eco eco-views eco-touched eco-touched-fails signoff power-sources check-targets check-topmetal2 check-targets-fails scan-shift scan-shift-fails reset-x reset-x-synth reset-x-fails ci ci-flow check-floorplan check-floorplan-fails pictures doc-picture FORCE
 all: place
 FORCE:
 
@@ -158,9 +158,22 @@ $(FLOW_DIR)/fix.odb: $(FLOW_DIR)/fix.stamp
 fix: $(FLOW_DIR)/fix.odb
 
 # Final database, netlist, DEF and GDS
-FINAL_INPUTS := $(FLOW_DIR)/fix.stamp $(SCRIPTS)/final.tcl $(SCRIPTS)/extracted.tcl
+# Last electrical repair at the SRAM pins
+PINS_INPUTS := $(FLOW_DIR)/fix.stamp $(SCRIPTS)/pins.tcl $(SCRIPTS)/extracted.tcl $(FUNC_SDC)
 
-$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/fix.odb FORCE
+$(FLOW_DIR)/pins.stamp: $(FLOW_DIR)/fix.odb FORCE
+	$(call stamp,$(PINS_INPUTS))
+
+$(FLOW_DIR)/pins.odb: $(FLOW_DIR)/pins.stamp
+	PINS_STEP=extract $(OPENROAD) -log $(FLOW_DIR)/pins_extract.log $(SCRIPTS)/pins.tcl
+	PINS_STEP=repair $(OPENROAD) -log $(FLOW_DIR)/pins.log $(SCRIPTS)/pins.tcl
+
+pins: $(FLOW_DIR)/pins.odb
+
+# Final
+FINAL_INPUTS := $(FLOW_DIR)/pins.stamp $(SCRIPTS)/final.tcl $(SCRIPTS)/extracted.tcl
+
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/pins.odb FORCE
 	$(call stamp,$(FINAL_INPUTS))
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.stamp

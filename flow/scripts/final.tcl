@@ -7,7 +7,7 @@ source $::env(SCRIPTS)/settings.tcl
 if {[info exists ::env(FINAL_SOURCE)]} {
     read_db $::env(FINAL_SOURCE)
 } else {
-    read_db $::env(FLOW_DIR)/fix.odb
+    read_db $::env(FLOW_DIR)/pins.odb
 }
 read_corners
 set ::clock_tree_built 1
