@@ -19,7 +19,7 @@ ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/bloater_fdi/base
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(ORFS_WORK) VERILOG_FILES="$(RTL)"
 OPENROAD := openroad -no_init -no_splash -exit -threads 8
 
-.PHONY: all drc-extra synth floorplan pdn place-global place cts grt route fix pins final views eco eco-views eco-touched eco-touched-fails signoff power-sources check-targets check-topmetal2 check-targets-fails scan-shift scan-shift-fails reset-x reset-x-synth reset-x-fails ci ci-flow check-floorplan check-floorplan-fails pictures doc-picture FORCE
+.PHONY: all drc-extra synth floorplan pdn place-global place cts grt route fix pins final views views-commit check-views check-eco-views check-views-fails eco eco-views eco-touched eco-touched-fails signoff power-sources check-targets check-topmetal2 check-targets-fails scan-shift scan-shift-fails reset-x reset-x-synth reset-x-fails ci ci-flow check-floorplan check-floorplan-fails pictures doc-picture integration-report clock-slack FORCE
 all: place
 FORCE:
 
@@ -182,23 +182,69 @@ $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.stamp
 final: $(FLOW_DIR)/final.odb
 
 # Hand-off views
-# $(call write_views,LAYOUT_DIR,HANDOFF_DIR,ENVIRONMENT)
+# $(call write_views,LAYOUT_DIR,HANDOFF_DIR,ENVIRONMENT,TARGET,DATABASE_TARGET)
+# Sessions of their own for the layout, for the constraints of each mode and
+# corner, and for the timing model of each corner. Logs and intermediate files
+# go to HANDOFF_DIR/work.
 HANDOFF ?= $(CURDIR)/build/handoff
 
 define write_views
-	mkdir -p $(2)
-	FLOW_DIR=$(1) VIEW=layout HANDOFF_DIR=$(2) $(3) $(OPENROAD) -log $(2)/layout.log $(SCRIPTS)/views.tcl
-	grep -q '^\*C_UNIT 1 PF' $(2)/bloater_fdi_typ.spef
-	sed 's/^\*C_UNIT 1 PF/*C_UNIT 1.12 PF/' $(2)/bloater_fdi_typ.spef > $(2)/bloater_fdi_slow.spef
-	sed 's/^\*C_UNIT 1 PF/*C_UNIT 0.88 PF/' $(2)/bloater_fdi_typ.spef > $(2)/bloater_fdi_fast.spef
-	for view in slow fast; do \
-	    FLOW_DIR=$(1) VIEW=$$view HANDOFF_DIR=$(2) $(3) $(OPENROAD) -log $(2)/$$view.log $(SCRIPTS)/views.tcl; \
-	done
-	cp $(1)/final.gds $(2)/bloater_fdi.gds
+	mkdir -p $(2)/work
+	export FLOW_DIR=$(1) HANDOFF_DIR=$(2) VIEWS_TARGET=$(4) VIEWS_SOURCE=$(5) $(3); \
+	VIEW=layout $(OPENROAD) -log $(2)/work/layout.log $(SCRIPTS)/views.tcl; \
+	grep -q '^\*C_UNIT 1 PF' $(2)/bloater_fdi_typ.spef; \
+	sed 's/^\*C_UNIT 1 PF/*C_UNIT 1.12 PF/' $(2)/bloater_fdi_typ.spef > $(2)/bloater_fdi_slow.spef; \
+	sed 's/^\*C_UNIT 1 PF/*C_UNIT 0.88 PF/' $(2)/bloater_fdi_typ.spef > $(2)/bloater_fdi_fast.spef; \
+	for corner in slow fast; do \
+	    for mode in func shift; do \
+	        VIEW=sdc VIEW_CORNER=$$corner VIEW_MODE=$$mode $(OPENROAD) -log $(2)/work/sdc_$${mode}_$$corner.log $(SCRIPTS)/views.tcl; \
+	    done; \
+	    VIEW=lib VIEW_CORNER=$$corner $(OPENROAD) -log $(2)/work/lib_$$corner.log $(SCRIPTS)/views.tcl; \
+	done; \
+	cp $(1)/final.gds $(2)/bloater_fdi.gds; \
+	VIEW=manifest $(OPENROAD) -log $(2)/work/manifest.log $(SCRIPTS)/views.tcl
 endef
 
 views: $(FLOW_DIR)/final.odb
-	$(call write_views,$(FLOW_DIR),$(HANDOFF),)
+	$(call write_views,$(FLOW_DIR),$(HANDOFF),,views,final)
+
+# View checks
+# Each view set is read back in fresh sessions and its timing models are held
+# to the block's own port timing (scripts/check_views.tcl). The seen-to-fail
+# run spoils a copy of the 84 MHz set: a pin left out of the abstract, one
+# setup value of the slow model, and one clock-to-output table of the fast
+# model taken from the slow one.
+VIEWS_CHECK := openroad -no_init -no_splash -exit -threads 4 $(CURDIR)/scripts/check_views.tcl
+
+check-views:
+	VIEWS_DIR=$(HANDOFF) VIEWS_WORK=$(HANDOFF)/work/check $(VIEWS_CHECK)
+
+check-eco-views:
+	VIEWS_DIR=$(ECO_HANDOFF) VIEWS_WORK=$(ECO_HANDOFF)/work/check $(VIEWS_CHECK)
+
+check-views-fails:
+	rm -rf $(HANDOFF)/work/spoiled
+	python3 tests/cases/views_spoil.py $(HANDOFF) $(HANDOFF)/work/spoiled
+	if VIEWS_DIR=$(HANDOFF)/work/spoiled VIEWS_WORK=$(HANDOFF)/work/spoiled/work $(VIEWS_CHECK) \
+	        > $(HANDOFF)/work/spoiled/check.log; then \
+	    echo "FAIL: the views check passed spoiled views"; exit 1; \
+	fi
+	grep '^FAIL: the abstract has the netlist' $(HANDOFF)/work/spoiled/check.log
+	grep -A5 '^FAIL: slow model' $(HANDOFF)/work/spoiled/check.log | grep -F 'in_data[5] setup_rise'
+	grep -A5 '^FAIL: fast model' $(HANDOFF)/work/spoiled/check.log | grep -F 'pipe2_valid setup_rise'
+
+# Committed abstracts and timing models
+# Built views carry the same header as the committed ones, so that sign-off
+# ([[rebuilt]]) can hold one to the other. After a release build, run
+# make views-commit and commit views/.
+VIEWS_COMMITTED := bloater_fdi.lef bloater_fdi_slow.lib bloater_fdi_fast.lib
+
+views-commit: views eco-views
+	mkdir -p views/base views/eco
+	for file in $(VIEWS_COMMITTED); do \
+	    cp $(HANDOFF)/$$file views/base/$$file; \
+	    cp $(ECO_HANDOFF)/$$file views/eco/$$file; \
+	done
 
 # CI gate through global placement
 # Fails on an unconstrained endpoint, an SDC name that matches nothing, an
@@ -334,7 +380,7 @@ eco: $(ECO_DIR)/final.odb
 ECO_HANDOFF ?= $(CURDIR)/build/handoff_eco
 
 eco-views: $(ECO_DIR)/final.odb
-	$(call write_views,$(ECO_DIR),$(ECO_HANDOFF),CELL_PERIOD=$(ECO_PERIOD) ECO_SDC=$(ECO_SDC))
+	$(call write_views,$(ECO_DIR),$(ECO_HANDOFF),CELL_PERIOD=$(ECO_PERIOD) ECO_SDC=$(ECO_SDC),eco-views,eco)
 
 # Cells touched by each round and by all together, against the limit
 ECO_DEFS := $(FLOW_DIR)/final.def $(foreach round,$(ECO_ROUNDS),$(ECO_DIR)/round$(round).def)
@@ -353,6 +399,51 @@ eco-touched-fails: $(ECO_DIR)/final.odb
 	fi
 	test $$(grep -c '^FAIL' $(ECO_DIR)/damaged/touched.txt) -eq 3
 	cat $(ECO_DIR)/damaged/touched.txt
+
+# Figures for the integration notes
+# Clock insertion delay and input capacitance at each corner, one corner a
+# session, then the supply pins and the sign-off figures, for the base layout
+# and the ECO's. It reads the reports of make signoff and make eco-touched.
+REPORT_DIR ?= $(CURDIR)/build/integration
+BASE_SIGNOFF_REPORT ?= $(CURDIR)/$(SIGNOFF_OUT)/report.json
+ECO_SIGNOFF_REPORT ?= $(CURDIR)/$(ECO_SIGNOFF_OUT)/report.json
+
+# $(call report_layout,NAME,LAYOUT_DIR,SIGNOFF_REPORT,ENVIRONMENT)
+define report_layout
+	for part in slow fast figures; do \
+	    REPORT_LAYOUT=$(2)/final REPORT_PART=$$part REPORT_OUT=$(REPORT_DIR)/$(1)_$$part.txt \
+	        REPORT_SIGNOFF=$(3) REPORT_SOURCES=$(CURDIR)/signoff/bloater_fdi.power.toml $(4) \
+	        $(CHECK_OPENROAD) $(CURDIR)/scripts/integration_report.tcl > $(REPORT_DIR)/$(1)_$$part.log 2>&1 || \
+	        { tail -n 3 $(REPORT_DIR)/$(1)_$$part.log; exit 1; }; \
+	done
+endef
+
+integration-report: $(FLOW_DIR)/final.odb $(ECO_DIR)/final.odb
+	mkdir -p $(REPORT_DIR)
+	rm -f $(REPORT_DIR)/integration.txt $(REPORT_DIR)/{base,eco}_{slow,fast,figures}.txt
+	$(call report_layout,base,$(FLOW_DIR),$(BASE_SIGNOFF_REPORT),)
+	$(call report_layout,eco,$(ECO_DIR),$(ECO_SIGNOFF_REPORT),CELL_PERIOD=$(ECO_PERIOD) REPORT_TOUCHED=$(ECO_DIR)/touched.txt)
+	cat $(REPORT_DIR)/{base,eco}_{slow,fast,figures}.txt > $(REPORT_DIR)/integration.txt
+	cat $(REPORT_DIR)/integration.txt
+
+# Worst setup and hold slack of each clock, in each mode at the slow and fast
+# corners, for the base layout and the ECO's
+clock-slack: $(FLOW_DIR)/final.odb $(ECO_DIR)/final.odb
+	mkdir -p $(REPORT_DIR)
+	rm -f $(REPORT_DIR)/clock_slack.txt
+	for layout in base eco; do \
+	    for mode in func shift; do \
+	        for corner in slow fast; do \
+	            if [ $$layout = base ]; then env=""; dir=$(FLOW_DIR); \
+	            else env="CELL_PERIOD=$(ECO_PERIOD) ECO_SDC=$(ECO_SDC)"; dir=$(ECO_DIR); fi; \
+	            env $$env SLACK_LAYOUT=$$dir/final SLACK_CORNER=$$corner SLACK_MODE=$$mode \
+	                $(CHECK_OPENROAD) $(CURDIR)/scripts/clock_slack.tcl > $(REPORT_DIR)/clock_slack.log 2>&1 || \
+	                { tail -n 3 $(REPORT_DIR)/clock_slack.log; exit 1; }; \
+	            grep '^slack ' $(REPORT_DIR)/clock_slack.log | sed "s/^slack /$$layout /" >> $(REPORT_DIR)/clock_slack.txt; \
+	        done; \
+	    done; \
+	done
+	cat $(REPORT_DIR)/clock_slack.txt
 
 # Rebuilds what is out of date up to the GDS and the hand-off views, then
 # runs the sign-off command and the project's own checks. Every step runs
@@ -374,7 +465,7 @@ signoff: $(FLOW_DIR)/final.odb views $(POWER_SOURCES)
 	    echo "$$verdict: $$name ($$(( $$(date +%s) - start )) s)"; \
 	}; \
 	run power-sources cmp $(POWER_SOURCES) signoff/bloater_fdi.power.toml; \
-	run signoff $(SIGNOFF) -D flow=$(FLOW_DIR) -D layout=$(FLOW_DIR)/final --out $(SIGNOFF_OUT); \
+	run signoff $(SIGNOFF) -D flow=$(FLOW_DIR) -D layout=$(FLOW_DIR)/final -D handoff=$(HANDOFF) --out $(SIGNOFF_OUT); \
 	run targets $(MAKE) --no-print-directory check-targets TARGETS_LOGS=$(SIGNOFF_LOGS); \
 	run topmetal2 $(MAKE) --no-print-directory check-topmetal2 TARGETS_LOGS=$(SIGNOFF_LOGS); \
 	run targets-fails $(MAKE) --no-print-directory check-targets-fails TARGETS_LOGS=$(SIGNOFF_LOGS); \
@@ -382,10 +473,13 @@ signoff: $(FLOW_DIR)/final.odb views $(POWER_SOURCES)
 	run scan-shift-fails $(MAKE) --no-print-directory scan-shift-fails; \
 	run reset-x $(MAKE) --no-print-directory reset-x; \
 	run reset-x-fails $(MAKE) --no-print-directory reset-x-fails; \
+	run views-check $(MAKE) --no-print-directory check-views; \
+	run views-check-fails $(MAKE) --no-print-directory check-views-fails; \
 	run eco $(MAKE) --no-print-directory eco; \
 	run eco-views $(MAKE) --no-print-directory eco-views; \
+	run eco-views-check $(MAKE) --no-print-directory check-eco-views; \
 	run eco-signoff $(ECO_SIGNOFF) -D flow=$(FLOW_DIR) -D layout=$(ECO_DIR)/final -D base=$(FLOW_DIR)/final \
-	    --out $(ECO_SIGNOFF_OUT); \
+	    -D handoff=$(ECO_HANDOFF) --out $(ECO_SIGNOFF_OUT); \
 	run eco-touched $(MAKE) --no-print-directory eco-touched; \
 	run eco-touched-fails $(MAKE) --no-print-directory eco-touched-fails; \
 	echo "$$passed passed, $$failed failed"; \

@@ -920,9 +920,35 @@ every VDD! stub.
 
 The block's supply pins are its TopMetal1 stripes. The chip's TopMetal2 straps
 cross them, and the IR drop analysis feeds the grid at those crossings, at the
-pitch that the integration notes state. Static IR drop stays within 3% per
-rail, which is the block's share of the chip's budget. Stripe widths and
-pitches are set by that analysis (*set at RTL freeze*).
+pitch that the integration notes state. The specification's limit is 3% per
+rail for the chip's grid and the block's together, and the block takes half of
+it (1.5%).
+
+.. list-table:: Grid as built (run 012)
+   :header-rows: 1
+
+   * - layer
+     - shapes
+     - joints
+   * - Metal1
+     - rails along every row, 0.44 um
+     - via stacks up to TopMetal1 where a TopMetal1 stripe of the rail's net
+       crosses
+   * - Metal5
+     - 20 straps a net, 1.8 um wide every 75.6 um, east to west over the band
+       and the west end, each right over a rail of its own net
+     - 840 crossings a net with TopMetal1, each on a rail's via stack
+   * - TopMetal1
+     - VSS and VDD stripes 4 um wide and 4 um apart, a pair every 75.6 um,
+       over the core and across each SRAM, and one more pair on each SRAM's
+       VDD! stubs
+     - stacked vias to the SRAMs' Metal4 pins; 65 VDD and 67 VSS joints
+       between core and SRAM stripes at the macro row's south edge
+
+The Metal5 straps need no via array of their own. Where a TopMetal1 stripe
+crosses a strap, the strap lies on the rail's via stack, and the grid stage
+counts these joints and stops if one is missing. An extra 3 x 2 TopVia1 array
+beside the stack merged with its cuts and broke TV1.a and TV1.b (run 006).
 
 For scale, the typical Liberty gives the macro about 155 pJ a write and 122 pJ
 a read. At one read and one write a cycle and 87.5 MHz the eight macros draw

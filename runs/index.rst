@@ -122,3 +122,44 @@ recorded sign-off run, as ``signoff run --record`` wrote them.
      - 0 (main decks)
      - 56.4% utilization
      - the same final DEFs as runs 008 and 009
+   * - 011
+     - 4e84fae's layout (run 008), configuration of e9d36b6
+     - the kit's extra DRC decks on run 008's GDS, stopped at 2 h 30 min
+     -
+     -
+     -
+     -
+     - 0 in the five extra decks that finished; LU.c unfinished
+     -
+     - front-end extra deck clean in 2 h 10 min
+   * - 012
+     - 55f2777 (flow), e9d36b6 (bench)
+     - ``make signoff`` from a clean checkout, stopped after the base sign-off
+     - +0.119
+     - 0
+     - +0.020
+     - 0
+     - 0
+     - 56.4% utilization
+     - legal grid, tree and ports; 3 SRAM pins over their limits
+   * - 013
+     - 22664fd
+     - three fix rounds on run 012's route, base sign-off
+     - +0.086
+     - 0
+     - +0.023
+     - 0
+     - 0
+     - 56.4% utilization
+     - the same 3 SRAM pins over their limits
+   * - 014
+     - 70ecf30
+     - pins stage and final on run 013's fix, both sign-off runs, the ECO
+       and the own checks
+     - +0.087 (ECO +0.140)
+     - 0
+     - +0.023 (ECO +0.023)
+     - 0
+     - 0 (main decks)
+     - 56.4% utilization
+     - SIGNOFF OPEN for both, the output rate goal pending

@@ -8,11 +8,12 @@ design = "design.json"
 # The kit's DRC decks take hours on this outline with its fill.
 patience = 4
 
-# The flow's build folder and the layout under judgement; -D
-# layout=build/flow/grt reads an earlier stage
+# The flow's build folder, the layout under judgement and its hand-off
+# views; -D layout=build/flow/grt reads an earlier stage
 [vars]
 flow = "build/flow"
 layout = "build/flow/final"
+handoff = "build/handoff"
 
 [files]
 synth = "$flow/synth.v"
@@ -35,3 +36,17 @@ mode = "func"
 # signoff/bloater_fdi_drc_extra.toml.
 [decks]
 extra_rules = false
+
+# The committed abstract and timing models (make views-commit) equal the ones
+# just built in $handoff.
+[[rebuilt]]
+committed = "views/base/bloater_fdi.lef"
+built = "$handoff/bloater_fdi.lef"
+
+[[rebuilt]]
+committed = "views/base/bloater_fdi_slow.lib"
+built = "$handoff/bloater_fdi_slow.lib"
+
+[[rebuilt]]
+committed = "views/base/bloater_fdi_fast.lib"
+built = "$handoff/bloater_fdi_fast.lib"

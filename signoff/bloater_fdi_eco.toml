@@ -7,11 +7,13 @@ name = "bloater_fdi_eco"
 design = "design.json"
 patience = 4
 
-# The ECO's layout, and the signed-off 84 MHz layout that it starts from
+# The ECO's layout, the signed-off 84 MHz layout that it starts from, and
+# the ECO's hand-off views
 [vars]
 flow = "build/flow"
 layout = "build/eco/final"
 base = "build/flow/final"
+handoff = "build/handoff_eco"
 
 [files]
 synth = "$flow/synth.v"
@@ -51,3 +53,17 @@ max = 11.428
 # signoff/bloater_fdi_drc_extra.toml.
 [decks]
 extra_rules = false
+
+# The committed abstract and timing models (make views-commit) equal the ones
+# just built in $handoff.
+[[rebuilt]]
+committed = "views/eco/bloater_fdi.lef"
+built = "$handoff/bloater_fdi.lef"
+
+[[rebuilt]]
+committed = "views/eco/bloater_fdi_slow.lib"
+built = "$handoff/bloater_fdi_slow.lib"
+
+[[rebuilt]]
+committed = "views/eco/bloater_fdi_fast.lib"
+built = "$handoff/bloater_fdi_fast.lib"

@@ -5,52 +5,54 @@ broadcast demodulator in IHP SG13G2. It takes equalized data cells from the
 equalizer, undoes the frequency interleaving of each 8K, 16K or 32K OFDM symbol
 in eight 2048x64 single-port SRAMs (32,768 cells), and sends each cell to up to
 four physical-layer pipes by a pipe map written over a register ring. It is one
-flat block, to be signed off at 84 MHz and then taken to 87.5 MHz by a timing
-ECO on the frozen database.
+flat block, to be signed off at 84 MHz and then taken to 87.5 MHz by a timing ECO on
+the frozen database.
 
-![Routed block](doc/images/routed.png)
+![Floorplan of the routed block](doc/images/routed.png)
 
-The picture shows the routed block of run 008 (signal layers Metal2 to
-Metal5): the eight SRAMs stand in facing pairs along the north edge, with
-their read registers in the channels between the pairs, and the logic sits in
-the band below.
+The picture shows the placed cells of run 014 coloured by unit. The eight
+SRAMs stand in facing pairs along the north edge, with their read registers
+in the channels between the pairs, and the logic sits in the band below. The
+pins are drawn as ticks on their edges (`make doc-picture`).
 
 ## Targets and measured results
 
-The 84 MHz block is **signed off**: run 008, the flow at commit a9fd7c4
-built to the GDS and judged by `signoff run signoff/bloater_fdi.toml`, ended
-in SIGNOFF PASS with an empty pending list (`runs/008_signoff_pass.rst`,
-`runs/signoff.csv`). The 87.5 MHz ECO (run 009) touched 10 cells in one round on
-that database, and `signoff run signoff/bloater_fdi_eco.toml` on its result
-ended in SIGNOFF PASS at 11.428 ns (`runs/009_eco_87p5.rst`).
+The block is **not signed off**. A clean `make signoff` (runs 012 to 014)
+rebuilt the 84 MHz block and its 87.5 MHz ECO with every flow stage legal on
+its own. Both sign-off runs end in SIGNOFF OPEN: every check passes except the
+specification's output throughput goal, which stands in `signoff/pending`
+(2.0067 cycles a cell against 2.0). Its cause is known and needs an RTL change
+in the memory controller (see Open below). The figures come from run 014,
+the flow at commit 70ecf30 (`runs/012_legal_stages.rst`,
+`runs/signoff.csv`).
 
-| target (the specification's) | limit | measured, run 008 (base) and run 009 (ECO) | source |
-|---|---|---|---|
-| clk_cell period, base | 11.904 ns (84 MHz), slow corner with OCV, hold also at fast | setup +0.058 ns (func, slow), hold +0.022 ns (func, fast); worst hold at slow +0.141 ns | `signoff` slack, run 008 |
-| setup and hold, every mode and corner | not negative | func: setup +0.058 / +2.718 / +4.011 ns, hold +0.141 / +0.091 / +0.022 ns; shift: setup +11.724 / +14.626 / +16.248 ns, hold +0.141 / +0.091 / +0.022 ns (slow / typical / fast) | `signoff` slack, run 008 |
-| clk_cell period, after ECO | 11.428 ns (87.5 MHz) | setup +0.106 ns (func, slow), hold +0.017 ns (func, fast); shift as at 84 MHz | `signoff` slack and goals, run 009 |
-| clk_ring period | 40 ns | met in both modes | `signoff` slack |
-| input rate, sustained workload | at most 2.0 cycles a cell | 2.000, no input stall | bench `workload` |
-| output rate, sustained workload | at most 2.0 cycles a cell | 0.926 over all pipe transfers (2.032 on pipe 0, which takes every cell) | bench `workload` |
-| read issue to pipe port | at most 5 cycles | 4 on every path of the final netlist, and the RTL assertion in every bench run | `make check-targets`, bench |
-| cells (ceiling) | 62,000 (estimate 31,000) | 38,313 logic cells, 48,808 with ABC's buffers at synthesis; 58,101 placed without fill | `signoff` size, placement |
-| starting and final utilization | 52% at start | 51.9% at start, 56.4% final | `make check-targets`, `signoff` placement |
-| outline | about 4:1, long edges north and south | core 5,966.88 x 1,493.10 um (4.00:1), die 5,987.04 x 1,515.78 um | `make check-targets` |
-| pins | in_* north west third, pipe* south east third, rest west, none east | as required, all 272 ports | `make check-targets` |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as required; no TopMetal2 shape in the GDS, TM2.bR not broken | `signoff` routing, `make check-targets check-topmetal2` |
-| static IR drop | 3% per rail (1.5% the block's share) | 0.14% (1.65 mV) on VSS, 0.04% on VDD, fed at the chip's TopMetal2 crossings | `signoff` ir |
-| power at the workload | | 40.9 mW (clock 17.1 mW, SRAMs 4.8 mW) at 84 MHz; 42.6 mW (clock 17.8 mW) at 87.5 MHz | `signoff` power, runs 008 and 009 |
-| clock-pin slew at typical | at most 150 ps | 114.5 ps | `signoff` clocks, run 008 |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | met; worst capacitance 63.1 fF on an SRAM output (limit 64) | `signoff` electrical, run 008 |
-| parasitics | every loaded net extracted | all 56,180 nets whole | `signoff` parasitics, run 008 |
-| routing, antennas, LVS | clean | 0 router markers, no open or short, no antenna violation, LVS clean over 355,815 instances | `signoff` routing, antenna, lvs |
-| DRC | clean (no waiver) | 0 markers from the kit's main decks (590 rules); the extra rule decks are left out above 10,000 cells, as at a release | `signoff` drc, run 008 |
-| equivalence, crossings, gate-level simulation | pass | pass | `signoff` equiv, rtl, crossings, gatesim |
-| mutants | 85% of 30, 70% of 20 in control | 93.3% and 90.0% | `signoff` mutants |
-| coverage | 90% of lines and branches | 99.7% of lines, 99.1% of branches | `signoff` coverage |
-| scan | full scan, every chain shifts | 8,235 flops in chains of 1,128 (six), 1,127 and 340, each shifted | `make scan-shift` |
-| control outputs after reset | never unknown | none unknown, synthesized and final netlist | `make reset-x` |
-| ECO touch count | at most 3% of cells (1,743 of 58,101) | 10 in one round (2 added, 8 resized); logic, clock tree, pins and outline unchanged | `make eco-touched`, `signoff` frozen, run 009 |
+| target (the specification's) | limit | measured | how it is measured | run |
+|---|---|---|---|---|
+| clk_cell period, base | 11.904 ns (84 MHz) | met: setup +0.087 ns (slow), hold +0.023 ns (fast) | worst slack of `func` mode, extracted, 5% OCV, 3% and 50 ps uncertainty | `signoff` slack, 014 |
+| setup and hold, both modes, slow and fast | not negative | func: setup +0.087 / +4.346 ns, hold +0.141 / +0.023 ns; shift: setup +10.692 / +15.857 ns, hold +0.141 / +0.023 ns (slow / fast) | worst slack of each mode and corner | `signoff` slack, 014 |
+| clk_ring period | 40 ns (25 MHz) | func: setup +8.632 / +10.706 ns, hold +0.333 / +0.094 ns; shift: setup +10.692 / +15.857 ns, hold +0.333 / +0.094 ns (slow / fast) | worst slack of the endpoints that clk_ring captures | `make clock-slack`, 014 |
+| clk_cell period, after ECO | 11.428 ns (87.5 MHz) | met: setup +0.140 ns (slow), hold +0.023 ns (fast); func setup +4.084 ns at fast; shift as at 84 MHz | as the base, with the ECO's constraints | `signoff` slack, 014 ECO |
+| input rate, sustained workload | at most 2.0 cycles a cell | 2.000; in_valid never low, no input stall | cycles from the first to the last input transfer over transfers less one, with the ring accesses running beside the cells | bench `workload`, 014 |
+| output rate, sustained workload | at most 2.0 cycles a cell | **2.0067, missed** (pending) | cycles from the first departure to the last cell before the last symbol over departures less one; a cell departs when its last copy is taken | bench `workload`, 014 |
+| read issue to pipe port | at most 5 cycles | 4 on every path | cycles through the final netlist, and an RTL assertion in every bench run | `make check-targets`, bench, 014 |
+| cells | 62,000 planned ceiling (estimate 31,000) | 38,313 logic cells; 48,808 with ABC's buffers at synthesis; 58,101 placed without fill | cell counts | `signoff` size and placement, 014 |
+| outline | about 4:1, long edges north and south, from 52% starting utilization | core 5,966.88 x 1,493.10 um (4.00:1); 51.9% at start, 56.4% final | outline and utilization | `make check-targets`, `signoff` placement, 014 |
+| die area | at most 9,075,036 um2 (fixed at RTL freeze) | 9,075,035 um2 (5,987.04 x 1,515.78 um) | die outline | `signoff` goals, 014 |
+| pins | in_* north west third, pipe* south east third, rest west, none east | as required, 272 ports | pin positions | `make check-targets`, 014 |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as required; no TopMetal2 shape in the GDS, TM2.bR not broken | wire length by layer, GDS layers | `signoff` routing, `make check-topmetal2`, 014 |
+| static IR drop | 3% per rail (1.5% the block's share) | 0.135% (1.62 mV) on VSS, 0.042% (0.50 mV) on VDD; ECO 0.141% and 0.044% | static, fed at the chip's 815 TopMetal2 crossings a rail | `signoff` ir, 014 |
+| power at the workload | none | 40.8 mW at 84 MHz (clock 17.2 mW, SRAMs 4.7 mW); 42.5 mW at 87.5 MHz (clock 17.9 mW, SRAMs 4.9 mW) | typical corner, activity of the sustained workload | `signoff` power, 014 |
+| clock-pin slew | at most 150 ps at typical | 113.9 ps | every clock pin of the tree | `signoff` clocks, 014 |
+| slew, capacitance, fanout | the libraries' and the SDC's limits | met; worst SRAM pins 0.432 ns (limit 0.595) and 59.3 fF (limit 64) at slow | every pin at every corner | `signoff` electrical, 014 |
+| parasitics | every loaded net extracted whole | all 56,154 nets | extraction | `signoff` parasitics, 014 |
+| routing, antennas, LVS | clean | 0 router markers, no open or short, no antenna violation; LVS over 355,653 instances | router, antenna and LVS checks | `signoff` routing, antenna, lvs, 014 |
+| DRC | clean, no waiver | 0 markers from the kit's main decks; the extra decks are left out of sign-off (run 011) | KLayout decks of the kit | `signoff` drc, 014 |
+| equivalence, crossings, gate-level simulation | pass | pass | formal equivalence RTL to netlist, crossing structure, bench on the netlist | `signoff` equiv, crossings, gatesim, 014 |
+| mutants | 85% of 30, 70% of 20 in control | 93.3% and 90.0% | mutants killed by the bench | `signoff` mutants, 014 |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.1% of branches | bench coverage of the RTL | `signoff` coverage, 014 |
+| scan | full scan, every chain shifts | 8,235 flops in chains of 1,128 (six), 1,127 and 340, each shifted | shift simulation of the final netlist | `make scan-shift`, 014 |
+| control outputs after reset | never unknown | none unknown, synthesized and final netlist | four-state simulation | `make reset-x`, 014 |
+| ECO touch count | at most 3% of cells | 8 in one round (1 added, 7 resized; limit 1,743); logic, clock tree, pins, outline, TopMetal1 and TopVia1 unchanged | DEF compare of each round against the frozen database | `make eco-touched`, `signoff` frozen, 014 ECO |
 
 The block is flat, so there is no flat timing across levels to run.
 
@@ -65,25 +67,48 @@ Closed:
   After it, an RTL change needs a reason from a report, a review or a
   failing test, written in its commit.
 - Constraints by mode; the flow through synthesis, floorplan, power grid,
-  scan, placement, clock tree, global and detailed routing, a timing fix on
-  the extracted block and the final GDS (`make final`), the hand-off views
-  (`make views`) and `make signoff`.
-- The 84 MHz block, signed off: a whole `signoff run` in both modes at the
-  slow, typical and fast corners ended in SIGNOFF PASS (run 008), and the
-  project's own checks pass on the same layout.
-- The 87.5 MHz timing ECO: one round of sizing and buffering on the
-  signed-off database (`make eco`), its touch count (`make eco-touched`)
-  and its own sign-off configuration (run 009).
-- `make signoff` from a clean checkout (run 010) rebuilt every stage from
-  synthesis, the ECO included, reproduced the final DEF of run 008 and the
-  ECO's of run 009 exactly, and ended `13 passed, 0 failed` with SIGNOFF
-  PASS for both configurations.
+  scan, placement, clock tree, global and detailed routing, three timing fix
+  rounds on the extracted block, the SRAM pin repair and the final GDS
+  (`make final`), the hand-off views (`make views`) and `make signoff`.
+- Each stage draws a legal database (runs 012 to 014). The grid stage joins
+  the Metal5 straps through the rails' via stacks and checks every joint, the
+  tree stage names its clone nets, the placement repair buffers the ports,
+  and the fix stage repairs only timing, electrical rules, nets in parts and
+  antennas.
+- The outline is held by the specification's die-area goal, and the ECO's
+  sign-off compares the grid's own layers (TopMetal1, TopVia1) with the
+  signed-off database.
+- Honest throughput figures: the sustained workload writes the map over the
+  ring while the cells flow, with `in_valid` never low, and the output figure
+  counts every cell once over a window defined in the specification.
+- A clean `make signoff` (runs 012 to 014) rebuilt every stage, the ECO
+  included, and both sign-off runs passed every check but the output rate
+  goal.
+- The 8K and 16K deinterleaving follows the requirements' pair structure,
+  which differs from the reference standard at those sizes. The
+  specification notes it.
 
 Open:
-- The 8K and 16K deinterleaving follows the requirements' pair structure, which
-  the standard uses only at 32K; at 8K and 16K the standard has a second
-  odd-symbol permutation. The requirements must settle this (see the
-  specification).
+- **Output rate, 2.0067 cycles a cell against 2.0** (`signoff/pending`, both
+  configurations). A write wins every bank conflict, so a linear read beside
+  linear writes keeps step with them at one cell every two cycles. After the
+  workload's fall from its 32K pair to 8K the output lags the input by up to
+  26,400 cycles, and the lag drains only while odd symbols arrive; 1,340
+  cycles of it are left when the window closes. The schedule model gives the
+  same figure. In the model, letting a write step aside for one cycle when it
+  meets a read in its bank brings the figure to 1.9752 with no input stall
+  above its bound (the 32K-to-8K fall then stalls 0 cycles instead of 221).
+  This is an RTL change after freeze in the memory controller's arbitration,
+  to be followed by its review entry, the bench, and closure of both
+  databases again.
+- The kit's extra DRC decks: five of six finished clean on run 008's GDS
+  (the front-end extra deck in 2 h 10 min); LU.c has not finished on any run,
+  and the release layout of run 014 has not had the extra decks
+  (`runs/011_extra_decks.rst`).
+- The LEF abstract marks only the core grid's TopMetal1 stripes as supply
+  pins; the stripes over the SRAM row are obstruction there, although the IR
+  analysis feeds them too (integration notes, Supplies).
+- Release 1.0 is not declared.
 
 Known limits and weaknesses:
 - A 32K subframe that ends on a lone symbol stalls the input while that
@@ -91,6 +116,10 @@ Known limits and weaknesses:
   bound of 21,232); one 32K symbol of storage allows no other schedule.
 - A fall from a complete 32K pair to 8K stalls the input 221 cycles (bound
   464), because reads yield to writes on a bank conflict.
+- A profile change right after a subframe of one lone symbol needs the
+  source to wait for the ring writes, because that subframe's commit point
+  comes after its last cell. The sustained workload therefore ends on its
+  lone symbol, and the `early_close_32k` run covers the boundary after one.
 - The first synthesis gave about 1,070 cells a map entry, twice the estimate,
   so 16 entries (the accepted minimum) come nearest the planned size and the
   block is about 38,000 cells rather than 31,000.
@@ -113,18 +142,18 @@ Known limits and weaknesses:
   not traffic, since `in_ready` stays low until a profile is committed.
 - The scan shift simulation has no delays and is two-state; shift timing is
   left to the timing checks in shift mode.
-- The fix stage repairs two faults of earlier stages on the database (the
-  clock clones' net names and the grid's TopVia1 arrays at the Metal5 strap
-  crossings, run 006). The tree and grid scripts still make them, and a
-  clean rebuild passes through the same repair.
-- DRC runs the kit's main decks. Its extra rule decks are left out, as the
-  command allows above 10,000 cells and as a release run does, because two
-  of them ran for over 2.5 hours on this outline without finishing (runs
-  006 and 007; the other four finished clean on run 007). The density
-  rules are not checked, since the block draws no metal fill.
-- Hold slack at the fast corner is small in both databases (+0.022 ns at
+- The fix rounds repair each round's new nets without any wire, so the last
+  round's changes are judged only by the pins stage's own extraction, which
+  mends SRAM pins alone, and by sign-off. The pins stage and the fix stage
+  repeat the same reroute steps, as does the ECO round.
+- DRC runs the kit's main decks. The density rules are not checked, since
+  the block draws no metal fill.
+- Hold slack at the fast corner is small in both databases (+0.023 ns at
   84 MHz), on register-to-register paths inside the pipe FIFOs. It rests on
   the flow's hold margin of 0.02 ns.
+- The timing models' clock pins read up to 49 ps late at the slow corner,
+  since the model sees the `clk_cell` port net as one load (integration
+  notes, Hand-off views).
 
 ## Building and testing
 
@@ -138,12 +167,18 @@ committed.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan check and its seen-to-fail run, and the four-state reset check on the synthesized netlist and its seen-to-fail run; ends with `N passed, N failed` |
-| `make signoff` | rebuilds every stage that is out of date up to the GDS and the hand-off views, then runs `signoff run` and the project's own checks (targets, TopMetal2, scan shift, four-state reset, each with its seen-to-fail run), then the ECO, its hand-off views, its `signoff run` and its touch count with its seen-to-fail run; ends with `N passed, N failed` |
-| `make synth floorplan pdn place cts grt route fix final` | one flow stage each, rerun only when the content of its inputs changes |
-| `make views` | LEF abstract, netlist, SPEF and Liberty at the slow and fast corners, SDC and GDS in `build/handoff/` |
+| `make signoff` | rebuilds every stage that is out of date up to the GDS and the hand-off views, then runs `signoff run` and the project's own checks (targets, TopMetal2, scan shift, four-state reset, the view check, each with its seen-to-fail run), then the ECO, its hand-off views and their check, its `signoff run` and its touch count with its seen-to-fail run; ends with `N passed, N failed`. From a clean checkout it takes about 3.5 hours at 8 threads (runs 012 to 014) |
+| `make synth floorplan pdn place cts grt route fix pins final` | one flow stage each, rerun only when the content of its inputs changes |
+| `make views` | LEF abstract, netlist, SPEF, Liberty models at the slow and fast corners, SDC for each mode and corner with the port budgets as numbers, GDS and a manifest in `build/handoff/` |
+| `make check-views`, `make check-eco-views` | reads each view set back in fresh sessions and holds the models' port timing to the block's own; `make check-views-fails` shows it failing on spoiled views |
+| `make views-commit` | copies the LEF and Liberty of both databases into `views/`, which sign-off holds to the rebuilt ones |
 | `make eco` | the 87.5 MHz ECO round on the final database and its final database and GDS in `build/eco/` |
 | `make eco-views` | the same views of the ECO's database at 87.5 MHz in `build/handoff_eco/` |
 | `make eco-touched` | the count of cells that the ECO touched, against 3% of the frozen database's cells |
+| `make clock-slack` | worst setup and hold slack of each clock in each mode at the slow and fast corners, for both databases |
+| `make integration-report` | the figures of the integration notes (insertion delays, pin capacitance, supply pins, sign-off figures) for both databases |
+| `make drc-extra` | the kit's extra DRC decks on the final GDS, through `signoff/bloater_fdi_drc_extra.toml` (hours) |
+| `make doc-picture` | the README's picture, from the final DEF |
 | `python3 tests/gen_cases.py` | writes the bench's cases in `tests/cases/` from the model |
 
 CI runs `.ci/run`, which installs pytest (and Icarus Verilog if it is
@@ -158,3 +193,4 @@ missing) and calls `make ci`. A clean run takes about 12 minutes.
 | `doc/integration.rst` | outline, pins, supplies and the chip's straps that the IR analysis assumes, clocks, port budgets, rules for the neighbours |
 | `doc/design_review.rst` | the review cases, their fixes and the runs that cover them |
 | `runs/` | the run table, a record of each run that decided something, and `signoff.csv` |
+| `views/` | the LEF abstract and Liberty models of both databases, generated by `make views-commit` and held to the rebuilt ones by sign-off |
