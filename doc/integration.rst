@@ -452,9 +452,9 @@ Known limits and what was not checked
 -------------------------------------
 
 * The kit's extra DRC rule decks are left out of every sign-off run, as a
-  release run leaves them out above 10,000 cells. Run once on run 008's GDS,
-  five of the six finished with no marker and LU.c did not finish (run 011).
-  The layout of run 014 has not had them. Sign-off ran the 590 rules of the
+  release run leaves them out above 10,000 cells. On the GDS of runs 008 and
+  013 five of the six finished with no marker and LU.c did not finish (run
+  011). The layout of run 014 has not had them. Sign-off ran the 590 rules of the
   main decks with no marker (run 014, both databases).
 * The density rules are not checked, because the block draws no metal fill.
   The chip's fill and its own DRC run must cover the block's area.

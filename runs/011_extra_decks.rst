@@ -90,13 +90,14 @@ buffers and 46 rerouted nets. When the work closed, the decks had reported:
      - 900 s
      - 0
    * - extra, front end
-     - not finished after 1 h 50 min
-     - unknown
+     - 7,509 s (2 h 5 min)
+     - 0
    * - extra, LU.c and LU.c1
-     - not finished after 1 h 50 min
+     - not finished after 2 h 17 min
      - unknown
 
-This run has no verdict either, since the session's runs end with it. LU.c
-stays unchecked on every layout of the block, and run 014's GDS has not had
-the extra decks. ``make drc-extra`` runs the same configuration on the
+This run has no verdict either, since it was still in LU.c when the work
+closed. Every deck but LU.c has now passed on run 013's GDS. LU.c stays
+unchecked on every layout of the block, and run 014's GDS has not had the
+extra decks. ``make drc-extra`` runs the same configuration on the
 current layout.

@@ -197,4 +197,9 @@ checks are part of ``make signoff`` from that commit on, but were not part
 of run 014's. The kit's extra DRC decks ran on run 013's GDS in the
 background (``runs/011_extra_decks.rst``).
 
-Not run: ``signoff run --release`` on either database.
+``signoff run signoff/bloater_fdi.toml --release`` and its ECO twin were
+started on run 014's databases at 04:03, with ``-j 3`` each, and had not
+finished when the work closed after 34 minutes. Every check that had
+finished passed (on the base: lock, rebuilt, design through lvs, sdc and
+power; on the ECO up to routing). Neither can end in SIGNOFF PASS while the
+output rate goal is open, since a release allows nothing open.

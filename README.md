@@ -101,14 +101,15 @@ Open:
   This is an RTL change after freeze in the memory controller's arbitration,
   to be followed by its review entry, the bench, and closure of both
   databases again.
-- The kit's extra DRC decks: five of six finished clean on run 008's GDS
-  (the front-end extra deck in 2 h 10 min); LU.c has not finished on any run,
-  and the release layout of run 014 has not had the extra decks
-  (`runs/011_extra_decks.rst`).
+- The kit's extra DRC decks: five of six finished clean on run 008's GDS and
+  again on run 013's (the front-end extra deck in about 2 h 10 min); LU.c
+  has not finished on any run, and run 014's layout, which adds 8 buffers to
+  run 013's, has not had the extra decks (`runs/011_extra_decks.rst`).
 - The LEF abstract marks only the core grid's TopMetal1 stripes as supply
   pins; the stripes over the SRAM row are obstruction there, although the IR
   analysis feeds them too (integration notes, Supplies).
-- Release 1.0 is not declared.
+- Release 1.0 is not declared. The `--release` runs on run 014's databases
+  did not finish in this work, and cannot pass while the goal is open.
 
 Known limits and weaknesses:
 - A 32K subframe that ends on a lone symbol stalls the input while that
