@@ -422,8 +422,8 @@ endef
 integration-report: $(FLOW_DIR)/final.odb $(ECO_DIR)/final.odb
 	mkdir -p $(REPORT_DIR)
 	rm -f $(REPORT_DIR)/integration.txt $(REPORT_DIR)/{base,eco}_{slow,fast,figures}.txt
-	$(call report_layout,base,$(FLOW_DIR),$(BASE_SIGNOFF_REPORT),)
-	$(call report_layout,eco,$(ECO_DIR),$(ECO_SIGNOFF_REPORT),CELL_PERIOD=$(ECO_PERIOD) REPORT_TOUCHED=$(ECO_DIR)/touched.txt)
+	$(call report_layout,base,$(FLOW_DIR),$(BASE_SIGNOFF_REPORT),REPORT_LEF=$(HANDOFF)/bloater_fdi.lef)
+	$(call report_layout,eco,$(ECO_DIR),$(ECO_SIGNOFF_REPORT),CELL_PERIOD=$(ECO_PERIOD) REPORT_LEF=$(ECO_HANDOFF)/bloater_fdi.lef REPORT_TOUCHED=$(ECO_DIR)/touched.txt)
 	cat $(REPORT_DIR)/{base,eco}_{slow,fast,figures}.txt > $(REPORT_DIR)/integration.txt
 	cat $(REPORT_DIR)/integration.txt
 

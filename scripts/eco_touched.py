@@ -59,13 +59,18 @@ def compare(before, after):
     removed = sorted(set(before) - set(after))
     resized = []
     moved = []
+    resized_moved = []
     for name in sorted(set(before) & set(after)):
         old, new = before[name], after[name]
         if old[0] != new[0]:
             resized.append(name)
+            # A wider cell is legalized again and may move too. It counts
+            # once, as resized; the sign-off frozen check counts it in both.
+            if old[1:] != new[1:]:
+                resized_moved.append(name)
         elif old[1:] != new[1:]:
             moved.append(name)
-    return added, removed, resized, moved
+    return added, removed, resized, moved, resized_moved
 
 
 def main(paths):
@@ -80,10 +85,10 @@ def main(paths):
     final = start
     for number, path in enumerate(paths[1:], 1):
         cells, grid = read_def(path)
-        added, removed, resized, moved = compare(previous, cells)
+        added, removed, resized, moved, resized_moved = compare(previous, cells)
         count = len(added) + len(removed) + len(resized) + len(moved)
         print(f"round {number}: {count} cells touched ({len(added)} added, {len(removed)} removed, "
-              f"{len(resized)} resized, {len(moved)} moved)")
+              f"{len(resized)} resized of which {len(resized_moved)} also moved, {len(moved)} moved only)")
         touched.update(added, removed, resized, moved)
         if grid != start_grid:
             print(f"FAIL: round {number} changed the power grid")

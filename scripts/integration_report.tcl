@@ -2,7 +2,7 @@
 # Usage: openroad -no_init -no_splash -exit -threads 2 scripts/integration_report.tcl
 # (PLATFORM_DIR and FUNC_SDC in the environment; REPORT_LAYOUT is the layout
 # without .odb, REPORT_PART is slow, fast or figures, REPORT_OUT the text file;
-# figures also reads REPORT_SIGNOFF, REPORT_SOURCES and REPORT_TOUCHED).
+# figures also reads REPORT_SIGNOFF, REPORT_SOURCES, REPORT_LEF and REPORT_TOUCHED).
 
 proc existing {path} {
     if {![file exists $path]} {
@@ -169,24 +169,52 @@ if {$part eq "figures"} {
         }
     }
     close $stream
+
+    # The supply pins of the hand-off abstract, which also declares the SRAM
+    # grids' TopMetal1 straps and joints; the chip can join only a feed point
+    # that lies on one of these. The database's own pins cover the core grid.
+    set abstract_file [existing $::env(REPORT_LEF)]
+    set abstract_lib [odb::read_lef [ord::get_db] $abstract_file]
+    set abstract [$abstract_lib findMaster bloater_fdi]
+    if {$abstract eq "NULL"} {
+        error "$abstract_file: no macro bloater_fdi"
+    }
+    foreach net_name {VDD VSS} {
+        set abstract_boxes($net_name) {}
+        set mterm [$abstract findMTerm $net_name]
+        if {$mterm eq "NULL"} {
+            error "$abstract_file: no pin $net_name"
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] eq "TopMetal1"} {
+                    lappend abstract_boxes($net_name) [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}]
+                }
+            }
+        }
+    }
+    proc count_inside {points boxes} {
+        set inside 0
+        foreach point $points {
+            lassign $point x y
+            foreach box $boxes {
+                lassign $box x1 y1 x2 y2
+                if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+                    incr inside
+                    break
+                }
+            }
+        }
+        return $inside
+    }
     foreach net_name {VDD VSS} {
         if {![info exists points($net_name)] || ![llength $points($net_name)]} {
             error "$sources_file: no feed points on $net_name"
         }
         set heights [lsort -real -unique [lmap point $points($net_name) {lindex $point 1}]]
-        set on_pins 0
-        foreach point $points($net_name) {
-            lassign $point x y
-            foreach box $pin_boxes($net_name) {
-                lassign $box x1 y1 x2 y2
-                if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
-                    incr on_pins
-                    break
-                }
-            }
-        }
-        say [format "%s feed points: %d, on %d straps from y %s um, pitch %s um, %d of them on a pin shape" $net_name \
-            [llength $points($net_name)] [llength $heights] [lindex $heights 0] [usual_gap $heights] $on_pins]
+        say [format "%s feed points: %d, on %d straps from y %s um, pitch %s um, %d of them on a pin of the abstract, %d on a pin shape of the database" \
+            $net_name [llength $points($net_name)] [llength $heights] [lindex $heights 0] [usual_gap $heights] \
+            [count_inside $points($net_name) $abstract_boxes($net_name)] [count_inside $points($net_name) $pin_boxes($net_name)]]
     }
 
     # Sign-off figures of this layout
