@@ -109,10 +109,10 @@ the stripes of the core grid as pins, and also the SRAM grids' stripes over
 the SRAM row and their joints to the core stripes. The view check counts the
 feed points on these pins (805 of 805 on VDD and 808 of 808 on VSS, in
 both view sets of run 015). The database itself makes pins of the core
-grid's stripes only, so ``make integration-report``, which reads the
-database, finds only 460 VDD and 388 VSS feed points on its pin shapes. The
-chip must place its vias at every crossing, because the IR figures below
-assume all of them.
+grid's stripes only, so only 460 VDD and 388 VSS feed points lie on its own
+pin shapes. ``make integration-report`` gives both counts, from the
+hand-off abstract and from the database. The chip must place its vias at
+every crossing, because the IR figures below assume all of them.
 
 The specification's limit is 3% per rail for the chip and the block
 together. The block takes half of it (1.5%), so the chip's grid above may use
@@ -477,9 +477,10 @@ What differs between the databases
 Logic, clock tree, pins and outline are the same in both, as the ECO's
 frozen check in sign-off showed in run 015, with TopMetal1 and TopVia1
 compared too. That check counts 3 cells added, 8 resized, 4 moved and 27
-nets rerouted, while the touch count above finds no moved cell. The two
-counts of moved cells disagree and the cause has not been looked into. Both
-netlists are proved equivalent to the same synthesized netlist.
+nets rerouted. The 4 moved cells are 4 of the 8 resized ones, which the
+round's legalizer shifted by up to 5.3 um when they grew. The touch count
+counts each of them once, as resized, and names how many of them also
+moved. Both netlists are proved equivalent to the same synthesized netlist.
 
 Rules for the neighbours
 ------------------------
@@ -518,19 +519,20 @@ Known limits and what was not checked
   east edge and the pins again, as run 015 did by one site. The chip should
   take the outline and pins from the abstract of the database that it
   integrates, and check them against the previous one.
-* The write queue's registers are clocked late. Most of its flops sit in the
-  north-west corner beside bank 0, while each word's clock gate sits in the
-  band under bank 0, and the tree builder put each gated subtree's buffers in
-  channel 0, so the clock climbs the channel and comes back west across the
-  bank. The leaf nets below the gates are long, and the fix stage gave 140
-  register clock pins buffers of their own (136 of them in the write queue)
-  to restore the slow edges at their far ends, which adds to the delay. In
+* The write queue's registers are clocked late. Each word's 54 registers sit
+  in two groups 1.4 mm apart (32 in the north-west corner, 22 south of
+  bank 1), and the tree builder moved each word's clock gate into bank 0 and
+  built an H-tree below it with no leaf buffers. The leaf nets below the
+  gates are long, and the fix stage gave 140 register clock pins buffers of
+  their own (136 of them in the write queue) to restore the slow edges at
+  their far ends, which adds to the delay. In
   run 015 these registers reach up to 4.602 ns of insertion delay at the
   slow corner, against a mean of 3.388 ns over all ``clk_cell`` registers,
   and all 44 registers later than 4.0 ns are in the write queue. The branch
   meets every limit and no port register is later than 3.471 ns, but it is
-  poorer than planned, and its cause in the tree builder is open
-  (Bloater-FDI specification, section Clock trees as built).
+  poorer than planned. The cause and a fix at the tree stage are in run 018;
+  the fix is not in this release (Bloater-FDI specification, section Clock
+  trees as built).
 * Hold slack at the fast corner is small in both databases (+0.022 ns in
   each, run 015), on a scan path between two registers of the write queue,
   which the ``func`` mode times too. It rests on the flow's hold margin of

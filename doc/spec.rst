@@ -1250,12 +1250,16 @@ layout every pin has at least 0.755 ns.
 
 The build differs from the plan in two ways. First, the spread over the
 ``clk_cell`` registers is wide (1.505 ns at slow) because of the write queue.
-Most flops of its four words sit in the north-west corner beside bank 0, while
-each word's clock gate is in the band under bank 0 and the builder put the
-gated subtree's buffers in channel 0. The clock therefore climbs the channel
-and comes back west across bank 0. All 44 registers later than 4.0 ns at slow
-are write queue flops, word 1 the latest at 4.602 ns. Without them the spread
-would be under 0.91 ns. Second, the ``clk_ring`` tree is not confined to the
+Each of its four words has 32 cell bits in the north-west corner beside the
+write data registers and 22 tag bits south of bank 1 beside the pointers,
+1.4 mm away. The tree builder clusters no gated net this small and clones no
+gate across this gap, so it moved each gate into bank 0 and built an H-tree
+with long unbuffered leaf nets, which the fix stage then buffered pin by pin
+(run 018). All 44 registers later than 4.0 ns at slow are write queue flops,
+word 1 the latest at 4.602 ns. Without them the spread would be under
+0.91 ns. A gate copy for each group, placed before the trees are built,
+brings the queue to the mean arrival at the tree stage (run 018). It is
+proposed for the next base and not in this one. Second, the ``clk_ring`` tree is not confined to the
 west end. The ring slave's flops reach x = 1,384 um, and the tree's mean wire
 length to a sink is 1,879 um.
 

@@ -184,3 +184,14 @@ recorded sign-off run, as ``signoff run --record`` wrote them.
      -
      -
      - base release SIGNOFF PASS; ECO release SIGNOFF PASS (``runs/016_release.rst``)
+   * - 018
+     - c49f5fb (scripts of 201f140)
+     - tree stage alone on run 015's placement, twice with a change to the
+       write queue's clock gates
+     - +0.019 at the tree stage, all three
+     -
+     - +0.079 at the tree stage
+     -
+     -
+     -
+     - cause of the late write queue branch found; gate copies proposed for the next base (``runs/018_write_queue_tree.rst``)
