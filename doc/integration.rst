@@ -8,14 +8,14 @@ rely on. The ports, registers and their behaviour are defined in the interface
 page (Bloater-FDI interface).
 
 Two databases are handed off, the 84 MHz block and the 87.5 MHz ECO made on
-it. Both were rebuilt from a clean checkout in run 015, after the change to
-the memory controller's bank arbitration (commit 8a92201) and to the supply
-pins of the LEF abstract (commit 201f140). Both databases are signed off.
-The 84 MHz database gave SIGNOFF PASS in run 015's ``make signoff``. The
-87.5 MHz ECO gave SIGNOFF PASS once its round had been run again with strong
-buffers only (commit da47393), after the first round's weak buffers had
-broken the slew limit at two SRAM write pins. Both also passed their
-``--release`` runs (run 016).
+it. Both were first built from a clean checkout in run 015, after the change
+to the memory controller's bank arbitration (commit 8a92201) and to the
+supply pins of the LEF abstract (commit 201f140), with the ECO round using
+strong buffers only (commit da47393). Run 017 built them again in one clean
+``make signoff``, which ended ``17 passed, 0 failed`` with SIGNOFF PASS for
+both, and both final DEFs equal run 015's. Both also passed their
+``--release`` runs (run 017). The figures below come from run 015 and hold
+for run 017, whose sign-off figures are the same.
 
 The ECO keeps the outline, pins, grid and clock tree, so most figures below
 hold for both, and each one names the run that gave it.
@@ -505,11 +505,12 @@ Known limits and what was not checked
   of that round (worst SRAM input slew 0.448 ns against 0.595 ns).
 * The kit's extra DRC rule decks are left out of every sign-off run, as the
   sign-off configuration leaves them out in a design above 10,000 cells.
-  They were not run to the end on the GDS of run 015. A start on the 84 MHz
-  GDS ended when the machine ran out of memory, and only LU.a had finished,
-  with no marker. On the GDS of runs 008 and 013 every extra deck but LU.c
-  finished with no marker, and LU.c did not finish (run 011). Sign-off ran
-  the 590 rules of the main decks with no marker (run 015, both databases).
+  They ran once on the release GDS of the 87.5 MHz database, which run 017
+  reproduced exactly, and all 862 rules of the main and extra decks, the
+  latch-up decks LU.a, LU.c, LU.d and LU.d1 included, found no marker
+  (run 011, fourth start, 1 h 55 min). The 84 MHz GDS differs from it by the
+  ECO's 11 cells and 27 nets and has had the main decks only. Sign-off ran
+  the 590 rules of the main decks with no marker on both databases (run 017).
 * The density rules are not checked, because the block draws no metal fill.
   The chip's fill and its own DRC run must cover the block's area.
 * The SRAMs are the kit's black boxes in DRC and LVS, so their insides are

@@ -1,5 +1,5 @@
-Run 011: the kit's extra DRC decks on the signed-off GDS of run 008
-===================================================================
+Run 011: the kit's extra DRC decks
+==================================
 
 Every sign-off run leaves out the kit's extra rule decks, as the command
 allows above 10,000 cells, because two of them ran for hours on this outline
@@ -113,3 +113,62 @@ The front-end extra deck, LU.c and the others had no result, and the run
 has no verdict. The extra decks were not started again on run 015's GDS in
 this work, so they are unchecked on the release layout. On earlier layouts
 every deck but LU.c finished clean (runs 008 and 013, above).
+
+Fourth start, on the release GDS
+--------------------------------
+
+The configuration was started again at 10:40 on the GDS of run 015's
+87.5 MHz database, the release layout, with ``-j 3``, beside run 017's
+``make signoff`` (8 threads) and nothing else. It read run 015's build
+folder from a checkout at commit 2232fd0:
+
+.. code-block:: text
+
+   signoff run signoff/bloater_fdi_drc_extra.toml --only drc -j 3 \
+       -D flow=build/flow -D layout=build/eco/final --out build/signoff/drcx_release
+
+Run 017 rebuilt both databases from a clean checkout, and their final DEFs
+equal run 015's byte for byte, so this GDS is the one that run 017 signed
+off. Every deck finished, and the run ended in 6,897 s (1 h 55 min) with
+``PASS drc 3 of 3 items passed`` and ``ran 862 KLayout rules``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - deck
+     - rules
+     - time
+     - peak memory
+     - markers
+   * - main, front end / back end / wells
+     - the kit's main set
+     - 455 s / 447 s / 333 s
+     - 3.6 / 2.6 / 1.8 GB
+     - 0 / 0 / 0
+   * - extra, front end
+     - 194 rules from NW.a on
+     - 5,746 s (1 h 36 min)
+     - 4.5 GB
+     - 0
+   * - extra, LU.a / LU.d / LU.d1
+     - latch-up
+     - 707 s / 902 s / 948 s
+     - 1.8 / 1.7 / 2.1 GB
+     - 0 / 0 / 0
+   * - extra, LU.c and LU.c1
+     - latch-up
+     - 6,386 s (1 h 46 min)
+     - 2.9 GB
+     - 0
+   * - extra, metal extension
+     - 93 rules
+     - 636 s
+     - 3.3 GB
+     - 0
+
+LU.c, which had not finished after 2 h 27 min on run 008's GDS and 2 h 17 min
+on run 013's, finished clean in 1 h 46 min. Those two starts shared the
+machine with several sign-off runs, and this one with a single flow run.
+Every deck of the kit has now passed on the release layout with no marker.
+The SRAMs are black boxes to the decks (the kit's own layout), and density
+rules are not checked, since the block has no metal fill.

@@ -124,14 +124,15 @@ recorded sign-off run, as ``signoff run --record`` wrote them.
      - the same final DEFs as runs 008 and 009
    * - 011
      - 4e84fae's layout (run 008), configuration of e9d36b6
-     - the kit's extra DRC decks on run 008's GDS, stopped at 2 h 30 min
+     - the kit's extra DRC decks on run 008's GDS (stopped at 2 h 30 min),
+       run 013's (unfinished), and at last on the release GDS of run 015
      -
      -
      -
      -
-     - 0 in the five extra decks that finished; LU.c unfinished
+     - 0 in every deck on the release GDS, LU.c included
      -
-     - front-end extra deck clean in 2 h 10 min
+     - on the release GDS, ``PASS drc`` with 862 rules in 1 h 55 min
    * - 012
      - 55f2777 (flow), e9d36b6 (bench)
      - ``make signoff`` from a clean checkout, stopped after the base sign-off
@@ -184,6 +185,17 @@ recorded sign-off run, as ``signoff run --record`` wrote them.
      -
      -
      - base release SIGNOFF PASS; ECO release SIGNOFF PASS (``runs/016_release.rst``)
+   * - 017
+     - c49f5fb
+     - clean ``make signoff`` in one piece for both databases, then
+       ``--release`` on both
+     - +0.098 (ECO +0.059)
+     - 0
+     - +0.022 (ECO +0.022)
+     - 0
+     - 0 (main decks)
+     - 56.4% utilization
+     - ``17 passed, 0 failed``; base and ECO SIGNOFF PASS, the final DEFs of run 015 again; both ``--release`` runs SIGNOFF PASS (``runs/017_clean_signoff.rst``)
    * - 018
      - c49f5fb (scripts of 201f140)
      - tree stage alone on run 015's placement, twice with a change to the

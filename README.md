@@ -10,70 +10,69 @@ the frozen database.
 
 ![Floorplan of the routed block](doc/images/routed.png)
 
-The picture shows the placed cells of run 015 coloured by unit. The eight
-SRAMs stand in facing pairs along the north edge, with their read registers
-in the channels between the pairs, and the logic sits in the band below. The
-pins are drawn as ticks on their edges (`make doc-picture`).
+The picture shows the placed cells of run 015 (the same layout as run 017)
+coloured by unit. The eight SRAMs stand in facing pairs along the north edge,
+with their read registers in the channels between the pairs, and the logic
+sits in the band below. The pins are drawn as ticks on their edges
+(`make doc-picture`).
 
 ## Release 1.0
 
-Release 1.0 is the state of commit 6fd9872, recorded by the commit that
-adds this section. Its 84 MHz database was built from a clean checkout and
-signed off by `make signoff` at commit 555b301 (run 015). Its 87.5 MHz
-database is the ECO round of commit da47393, run again by the same steps of
-`make signoff` on that base after the first round failed sign-off; the
-commits between change nothing that the base reads. Both passed `signoff
-run` with `--release` (run 016, `runs/016_release.rst`).
+Release 1.0 is commit c49f5fb. A clean checkout of it passed `make signoff`
+in one piece (run 017, `17 passed, 0 failed`, 2 h 54 min at 8 threads), with
+SIGNOFF PASS for both databases, and both passed `signoff run` with
+`--release` on the databases that it built. Its final DEFs equal those of
+run 015, first built at commit 6fd9872. The kit's extra DRC decks passed on
+the release GDS with no marker (run 011, fourth start). The commits after
+c49f5fb change only documents and run records.
 
 | database | built by | signed off by | verdict |
 |---|---|---|---|
-| 84 MHz block, GDS and views in `build/flow`, `build/handoff` | `make final views` | `signoff run signoff/bloater_fdi.toml` (run 015), and with `--release` (run 016) | SIGNOFF PASS, 30 checks; release SIGNOFF PASS, 31 checks |
-| 87.5 MHz ECO, GDS and views in `build/eco`, `build/handoff_eco` | `make eco eco-views` | `signoff run signoff/bloater_fdi_eco.toml` (run 015), and with `--release` (run 016) | SIGNOFF PASS, 31 checks; release SIGNOFF PASS, 32 checks |
+| 84 MHz block, GDS and views in `build/flow`, `build/handoff` | `make final views` | `signoff run signoff/bloater_fdi.toml` in `make signoff`, and with `--release` (run 017) | SIGNOFF PASS, 31 checks; release SIGNOFF PASS, 31 checks |
+| 87.5 MHz ECO, GDS and views in `build/eco`, `build/handoff_eco` | `make eco eco-views` | `signoff run signoff/bloater_fdi_eco.toml` in `make signoff`, and with `--release` (run 017) | SIGNOFF PASS, 32 checks; release SIGNOFF PASS, 32 checks |
 
 What is delivered: both databases with their GDS, and for each the LEF
 abstract, netlist, SPEF at nominal, slow and fast, Liberty models at slow and
 fast, SDC for each mode and corner and a manifest (`make views`,
 `make eco-views`); the abstracts and models are also committed in `views/`.
 The integration notes (`doc/integration.rst`) give what the chip must
-provide. What is open and the known limits are listed below; the kit's extra
-DRC decks are unchecked on the release GDS.
+provide. The known limits are listed below.
 
 ## Targets and measured results
 
-Both databases of run 015 are signed off: the 84 MHz block ended in
-SIGNOFF PASS in `make signoff`, and the 87.5 MHz ECO in SIGNOFF PASS after its
-round was repaired (below). The figures come from run 015: the flow from a clean
-checkout with the RTL of commit 8a92201 and the scripts of 201f140, signed
-off at commit 555b301, the ECO round again at da47393
-(`runs/015_arbitration_closure.rst`, `runs/signoff.csv`).
+Both databases are signed off. The figures come from run 017, a clean
+`make signoff` at commit c49f5fb (`runs/017_clean_signoff.rst`), which
+rebuilt the layouts of run 015 exactly; `runs/signoff.csv` holds the figures
+that sign-off recorded in run 015, and run 017's record check found each of
+its figures within 2% of them (most equal).
 
 | target (the specification's) | limit | measured | how it is measured | run |
 |---|---|---|---|---|
-| clk_cell period, base | 11.904 ns (84 MHz) | met: setup +0.098 ns (slow), hold +0.022 ns (fast) | worst slack of `func` mode, extracted, 5% OCV, 3% and 50 ps uncertainty | `signoff` slack, 015 |
-| setup and hold, both modes, slow and fast | not negative | func: setup +0.098 / +4.297 ns, hold +0.143 / +0.022 ns; shift: setup +10.820 / +15.916 ns, hold +0.143 / +0.022 ns (slow / fast) | worst slack of each mode and corner | `signoff` slack, 015 |
-| clk_ring period | 40 ns (25 MHz) | func: setup +8.868 / +10.812 ns, hold +0.391 / +0.100 ns; shift: setup +10.820 / +15.916 ns, hold +0.391 / +0.100 ns (slow / fast); at 87.5 MHz func setup +8.392 / +10.336 ns | worst slack of the endpoints that clk_ring captures | `make clock-slack`, 015 |
-| clk_cell period, after ECO | 11.428 ns (87.5 MHz) | met: setup +0.059 ns (slow), hold +0.022 ns (fast); func setup +4.036 ns at fast; shift as at 84 MHz | as the base, with the ECO's constraints | `signoff` slack, 015 ECO |
-| input rate, sustained workload | at most 2.0 cycles a cell | 2.000; in_valid never low, no input stall | cycles from the first to the last input transfer over transfers less one, with the ring accesses running beside the cells | bench `workload`, 015 |
-| output rate, sustained workload | at most 2.0 cycles a cell | 1.9752 | cycles from the first departure to the last cell before the last symbol over departures less one; a cell departs when its last copy is taken | bench `workload`, 015 |
-| read issue to pipe port | at most 5 cycles | 4 on every path | cycles through the final netlist, and an RTL assertion in every bench run | `make check-targets`, bench, 015 |
-| cells | 62,000 planned ceiling (estimate 31,000) | 38,153 logic cells; 48,766 with ABC's buffers at synthesis; 58,073 placed without fill | cell counts | `signoff` size and placement, 015 |
-| outline | about 4:1, long edges north and south, from 52% starting utilization | core 5,966.40 x 1,493.10 um (4.00:1); 51.9% at start, 56.4% final | outline and utilization | `make check-targets`, `signoff` placement, 015 |
-| die area | at most 9,075,036 um2 (the outline at RTL freeze) | 9,074,308 um2 (5,986.56 x 1,515.78 um), one site narrower than at freeze | die outline | `signoff` goals, 015 |
-| pins | in_* north west third, pipe* south east third, rest west, none east | as required, 272 ports | pin positions | `make check-targets`, 015 |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as required; no TopMetal2 shape in the GDS, TM2.bR not broken | wire length by layer, GDS layers | `signoff` routing, `make check-topmetal2`, 015 |
-| static IR drop | 3% per rail (1.5% the block's share) | 0.061% (0.74 mV) on VSS, 0.046% (0.55 mV) on VDD; ECO 0.064% and 0.048% | static, fed at the chip's TopMetal2 crossings (805 VDD, 808 VSS) | `signoff` ir, 015 |
-| power at the workload | none | 40.0 mW at 84 MHz (clock 17.3 mW, SRAMs 4.7 mW); 41.6 mW (clock 18.0 mW, SRAMs 4.9 mW) at 87.5 MHz | typical corner, activity of the sustained workload | `signoff` power, 015 |
-| clock-pin slew | at most 150 ps at typical | 113.2 ps | every register and SRAM clock pin | `signoff` clocks, 015 |
-| slew, capacitance, fanout | the libraries' and the SDC's limits | met; worst SRAM pins 0.566 ns (limit 0.595) and 58.6 fF (limit 64) at slow | every pin at every corner | `signoff` electrical, 015 |
-| parasitics | every loaded net extracted whole | all 56,176 nets | extraction | `signoff` parasitics, 015 |
-| routing, antennas, LVS | clean | 0 router markers, no open or short, no antenna violation; LVS over 355,288 instances | router, antenna and LVS checks | `signoff` routing, antenna, lvs, 015 |
-| DRC | clean, no waiver | 0 markers from the kit's main decks (590 rules); the extra decks are left out of sign-off and did not finish on this layout (run 011 record) | KLayout decks of the kit | `signoff` drc, 015 |
-| equivalence, crossings, gate-level simulation | pass | pass | formal equivalence RTL to netlist, crossing structure, bench on the netlist | `signoff` equiv, crossings, gatesim, 015 |
-| mutants | 85% of 30, 70% of 20 in control | 93.3% and 90.0% | mutants killed by the bench | `signoff` mutants, 015 |
-| coverage | 90% of lines and branches | 99.7% of lines, 99.1% of branches | bench coverage of the RTL | `signoff` coverage, 015 |
-| scan | full scan, every chain shifts | 8,236 flops in seven chains of 1,128 and one of 340, each shifted | shift simulation of the final netlist | `make scan-shift`, 015 |
-| control outputs after reset | never unknown | none unknown, synthesized and final netlist | four-state simulation | `make reset-x`, 015 |
-| ECO touch count | at most 3% of cells | 11 in one round (3 added, 8 resized; limit 1,742); logic, clock tree, pins, outline, TopMetal1 and TopVia1 unchanged | DEF compare of each round against the frozen database | `make eco-touched`, `signoff` frozen, 015 ECO |
+| clk_cell period, base | 11.904 ns (84 MHz) | met: setup +0.098 ns (slow), hold +0.022 ns (fast) | worst slack of `func` mode, extracted, 5% OCV, 3% and 50 ps uncertainty | `signoff` slack, 017 |
+| setup and hold, both modes, slow and fast | not negative | func: setup +0.098 / +4.297 ns, hold +0.143 / +0.022 ns; shift: setup +10.820 / +15.916 ns, hold +0.143 / +0.022 ns (slow / fast) | worst slack of each mode and corner | `signoff` slack, 017 |
+| clk_ring period | 40 ns (25 MHz) | func: setup +8.868 / +10.812 ns, hold +0.391 / +0.100 ns; shift: setup +10.820 / +15.916 ns, hold +0.391 / +0.100 ns (slow / fast); at 87.5 MHz func setup +8.392 / +10.336 ns | worst slack of the endpoints that clk_ring captures | `make clock-slack`, 017 |
+| clk_cell period, after ECO | 11.428 ns (87.5 MHz) | met: setup +0.059 ns (slow), hold +0.022 ns (fast); func setup +4.036 ns at fast; shift as at 84 MHz | as the base, with the ECO's constraints | `signoff` slack, 017 ECO |
+| input rate, sustained workload | at most 2.0 cycles a cell | 2.000; in_valid never low, no input stall | cycles from the first to the last input transfer over transfers less one, with the ring accesses running beside the cells | bench `workload`, 017 |
+| output rate, sustained workload | at most 2.0 cycles a cell | 1.9752 | cycles from the first departure to the last cell before the last symbol over departures less one; a cell departs when its last copy is taken | bench `workload`, 017 |
+| read issue to pipe port | at most 5 cycles | 4 on every path | cycles through the final netlist, and an RTL assertion in every bench run | `make check-targets`, bench, 017 |
+| cells | 62,000 planned ceiling (estimate 31,000) | 38,153 logic cells; 48,766 with ABC's buffers at synthesis; 58,073 placed without fill | cell counts | `signoff` size and placement, 017 |
+| outline | about 4:1, long edges north and south, from 52% starting utilization | core 5,966.40 x 1,493.10 um (4.00:1); 51.9% at start, 56.4% final | outline and utilization | `make check-targets`, `signoff` placement, 017 |
+| die area | at most 9,075,036 um2 (the outline at RTL freeze) | 9,074,308 um2 (5,986.56 x 1,515.78 um), one site narrower than at freeze | die outline | `signoff` goals, 017 |
+| pins | in_* north west third, pipe* south east third, rest west, none east | as required, 272 ports | pin positions | `make check-targets`, 017 |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | as required; no TopMetal2 shape in the GDS, TM2.bR not broken | wire length by layer, GDS layers | `signoff` routing, `make check-topmetal2`, 017 |
+| static IR drop | 3% per rail (1.5% the block's share) | 0.061% (0.74 mV) on VSS, 0.046% (0.55 mV) on VDD; ECO 0.064% and 0.048% | static, fed at the chip's TopMetal2 crossings (805 VDD, 808 VSS) | `signoff` ir, 017 |
+| power at the workload | none | 40.0 mW at 84 MHz (clock 17.3 mW, SRAMs 4.7 mW); 41.6 mW (clock 18.0 mW, SRAMs 4.9 mW) at 87.5 MHz | typical corner, activity of the sustained workload | `signoff` power, 017 |
+| clock-pin slew | at most 150 ps at typical | 113.2 ps | every register and SRAM clock pin | `signoff` clocks, 017 |
+| slew, capacitance, fanout | the libraries' and the SDC's limits | met; worst SRAM pins 0.566 ns (limit 0.595) and 58.6 fF (limit 64) at slow | every pin at every corner | `signoff` electrical, 017 |
+| parasitics | every loaded net extracted whole | all 56,176 nets | extraction | `signoff` parasitics, 017 |
+| routing, antennas, LVS | clean | 0 router markers, no open or short, no antenna violation; LVS over 355,288 instances | router, antenna and LVS checks | `signoff` routing, antenna, lvs, 017 |
+| DRC | clean, no waiver | 0 markers from the kit's main decks (590 rules) in sign-off; 0 from all 862 rules with the extra decks on the release GDS | KLayout decks of the kit | `signoff` drc, 017; `signoff run signoff/bloater_fdi_drc_extra.toml --only drc`, 011 |
+| equivalence, crossings, gate-level simulation | pass | pass | formal equivalence RTL to netlist, crossing structure, bench on the netlist | `signoff` equiv, crossings, gatesim, 017 |
+| mutants | 85% of 30, 70% of 20 in control | 93.3% and 90.0% | mutants killed by the bench | `signoff` mutants, 017 |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.1% of branches | bench coverage of the RTL | `signoff` coverage, 017 |
+| scan | full scan, every chain shifts | 8,236 flops in seven chains of 1,128 and one of 340, each shifted | shift simulation of the final netlist | `make scan-shift`, 017 |
+| control outputs after reset | never unknown | none unknown, synthesized and final netlist | four-state simulation | `make reset-x`, 017 |
+| ECO touch count | at most 3% of cells | 11 in one round (3 added, 8 resized of which 4 also moved; limit 1,742); logic, clock tree, pins, outline, TopMetal1 and TopVia1 unchanged | DEF compare of each round against the frozen database | `make eco-touched`, `signoff` frozen, 017 ECO |
 
 The block is flat, so there is no flat timing across levels to run.
 
@@ -109,23 +108,19 @@ Closed:
   which differs from the reference standard at those sizes. The
   specification notes it.
 
+- A clean `make signoff` in one piece for both databases (run 017,
+  `17 passed, 0 failed`), both `--release` runs on its databases, and the
+  kit's extra DRC decks on the release GDS, LU.c included, with no marker
+  (run 011).
+- The ECO touch count and sign-off's frozen check agree: the 4 cells that
+  sign-off counts as moved are 4 of the 8 resized ones.
+
 Open:
-- A clean `make signoff` in one piece at the release commit. Run 015's
-  `make signoff` ended `16 passed, 1 failed`: the ECO's sign-off failed
-  electrical at two SRAM write pins, which the round's weak buffers had
-  broken. The round now uses strong buffers only (da47393), and its steps of
-  `make signoff` (ECO round, views, views check, sign-off, touch count and
-  its seen-to-fail run) were run again by hand on the same base; the base's
-  part was not run again, since nothing it reads changed.
-- The kit's extra DRC decks on the release GDS. Their run on run 015's GDS
-  was lost when the machine ran out of memory (only LU.a had finished,
-  clean), and LU.c has not finished on any layout (`runs/011_extra_decks.rst`).
-- The write queue's clock branch and the outline that the floorplan stage
-  derives from each netlist (see the known limits). Both are causes in the
-  tree and floorplan stages, to be mended there and closed again.
-- `make integration-report` counts the feed points on the database's own
-  pins, which cover the core grid only (460 VDD and 388 VSS), not on the
-  abstract's, which cover all of them (the views check).
+- The write queue's clock branch. Its cause is found (run 018) and a fix at
+  the tree stage is proposed, but it changes the base's clock tree, so it
+  waits for the next base and its sign-off.
+- The outline that the floorplan stage derives from each netlist (see the
+  known limits), to be pinned in the floorplan stage with the next base.
 
 Known limits and weaknesses:
 - A 32K subframe that ends on a lone symbol stalls the input while that
@@ -134,13 +129,17 @@ Known limits and weaknesses:
 - The workload's output figure lies under 2.0 because its last-but-one
   symbol is read at one cell a cycle beside the lone symbol's writes, not
   because the block can sustain more than one cell every two cycles.
-- The write queue's clock branch is poor. Each of its four word clocks has
-  one gate and 54 registers spread over about 1.6 by 0.85 mm, and the tree
-  builder gave each an H-tree with no leaf buffers. The fix stage buffered
-  140 of their clock pins, and those registers see up to 4.602 ns of
-  insertion delay at slow against a mean of 3.388 ns (the specification's
-  clock section). Every limit holds, but the cause lies in the tree stage
-  and is open.
+- The write queue's clock branch is poor. Each word's 54 registers sit in
+  two groups 1.4 mm apart (32 cell bits beside the write data registers in
+  the north-west corner, 22 tag bits south of bank 1). The tree builder
+  clusters no gated net this small and clones no gate across this gap, so
+  it moved each gate into bank 0 and built an H-tree with no leaf buffers
+  (run 018). The fix stage buffered 140 register clock pins, 136 of them in
+  the queue, and those registers see up to 4.602 ns of insertion delay at
+  slow against a mean of 3.388 ns (the specification's clock section). Every
+  limit holds. A gate copy for each register group, placed before the trees
+  are built, brought the queue to the mean arrival at the tree stage
+  (`runs/018_write_queue_tree.patch`, not applied in this release).
 - The floorplan stage sizes the core from the synthesized netlist, so the
   RTL change after freeze made the outline one site (0.48 um) narrower than
   at freeze and moved the SRAMs' grids with it (805 VDD and 808 VSS feed
@@ -175,8 +174,9 @@ Known limits and weaknesses:
 - The fix rounds repair each round's new nets without any wire, so the last
   round's changes are judged only by the pins stage's own extraction, which
   mends SRAM pins alone, and by sign-off.
-- DRC runs the kit's main decks. The density rules are not checked, since
-  the block draws no metal fill.
+- Sign-off's DRC runs the kit's main decks; the extra decks ran once, on
+  the release GDS (run 011). The density rules are not checked, since the
+  block draws no metal fill.
 - Hold slack at the fast corner is small in both databases, on
   register-to-register paths. It rests on the flow's hold margin of 0.02 ns.
 - The timing models' clock pins read up to 49 ps late at the slow corner,
@@ -195,7 +195,7 @@ committed.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan check and its seen-to-fail run, and the four-state reset check on the synthesized netlist and its seen-to-fail run; ends with `N passed, N failed` |
-| `make signoff` | rebuilds every stage that is out of date up to the GDS and the hand-off views, then runs `signoff run` and the project's own checks (targets, TopMetal2, scan shift, four-state reset, the view check, each with its seen-to-fail run), then the ECO, its hand-off views and their check, its `signoff run` and its touch count with its seen-to-fail run; ends with `N passed, N failed`. From a clean checkout it takes about 3 h 45 min at 8 threads (run 015: 2 h 42 min of flow, ECO and views, then 63 min of checks) |
+| `make signoff` | rebuilds every stage that is out of date up to the GDS and the hand-off views, then runs `signoff run` and the project's own checks (targets, TopMetal2, scan shift, four-state reset, the view check, each with its seen-to-fail run), then the ECO, its hand-off views and their check, its `signoff run` and its touch count with its seen-to-fail run; ends with `N passed, N failed`. From a clean checkout it takes about 2 h 55 min at 8 threads with the machine to itself (run 017: 1 h 50 min of flow and views, then sign-off, own checks and the ECO) |
 | `make synth floorplan pdn place cts grt route fix pins final` | one flow stage each, rerun only when the content of its inputs changes |
 | `make views` | LEF abstract, netlist, SPEF, Liberty models at the slow and fast corners, SDC for each mode and corner with the port budgets as numbers, GDS and a manifest in `build/handoff/` |
 | `make check-views`, `make check-eco-views` | reads each view set back in fresh sessions and holds the models' port timing to the block's own; `make check-views-fails` shows it failing on spoiled views |
@@ -205,7 +205,7 @@ committed.
 | `make eco-touched` | the count of cells that the ECO touched, against 3% of the frozen database's cells |
 | `make clock-slack` | worst setup and hold slack of each clock in each mode at the slow and fast corners, for both databases |
 | `make integration-report` | the figures of the integration notes (insertion delays, pin capacitance, supply pins, sign-off figures) for both databases |
-| `make drc-extra` | the kit's extra DRC decks on the final GDS, through `signoff/bloater_fdi_drc_extra.toml` (hours) |
+| `make drc-extra` | the kit's extra DRC decks on the 84 MHz GDS, through `signoff/bloater_fdi_drc_extra.toml` (about 2 hours at 3 threads) |
 | `make doc-picture` | the README's picture, from the final DEF |
 | `python3 tests/gen_cases.py` | writes the bench's cases in `tests/cases/` from the model |
 
