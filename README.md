@@ -107,7 +107,6 @@ Closed:
 - The 8K and 16K deinterleaving follows the requirements' pair structure,
   which differs from the reference standard at those sizes. The
   specification notes it.
-
 - A clean `make signoff` in one piece for both databases (run 017,
   `17 passed, 0 failed`), both `--release` runs on its databases, and the
   kit's extra DRC decks on the release GDS, LU.c included, with no marker
