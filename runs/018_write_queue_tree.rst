@@ -5,8 +5,9 @@ The write queue's registers were clocked up to 4.602 ns late at the slow
 corner in run 015, against a mean of 3.388 ns over all ``clk_cell``
 registers. This run looked for the cause. It ran the tree stage alone, at 4
 threads, on the placed database of run 015 (``place.odb``, copied to a build
-folder of its own), and compared two changes to it there. Nothing after the
-tree stage was run, so none of this is in release 1.0.
+folder of its own), and compared two changes to it there. The better one was carried on
+through global route. Nothing after global route was run, and none of this
+is in release 1.0.
 
 First we rebuilt run 015's tree with the scripts of commit 201f140 to know
 the setup was right. ``cts_clock.rpt`` came out identical by ``diff``, and
@@ -124,11 +125,62 @@ stage before the trees are built, and a ``clock_gate_split_gap`` setting of
 which the ECO's frozen check holds, so it needs a new base, a new sign-off
 and a new ECO round, which did not fit in the time left for release 1.0.
 
+Global route
+------------
+
+Both tree databases, run 015's and the one with gate copies, were then
+carried through the global route stage alone, at 4 threads. The run on run
+015's tree gave ``grt_timing.rpt`` identical to run 017's. Figures at the
+slow corner unless marked, from the stage's reports and a probe on global
+route parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 015's tree
+     - gate copies
+   * - overflow
+     - 0 (44 extra iterations)
+     - 0 (19 extra iterations)
+   * - setup WNS and TNS, ``clk_cell``
+     - -0.044 and -0.050 ns
+     - -0.042 and -0.045 ns
+   * - hold WNS, fast
+     - +0.080 ns
+     - +0.080 ns
+   * - WQ insertion, min to max (mean)
+     - 3.744 to 4.056 (3.841) ns
+     - 3.216 to 3.575 (3.344) ns
+   * - WQ clock-pin slew, mean and worst
+     - 0.219 and 0.443 ns
+     - 0.042 and 0.069 ns
+   * - WQ clock pins above 0.150 ns
+     - 136
+     - 0
+   * - worst register clock-pin slew
+     - 0.608 ns
+     - 0.282 ns
+   * - hold buffers in the block (on WQ D pins)
+     - 1,570 (216)
+     - 1,526 (164)
+
+The 136 pins above 0.150 ns are the ones that run 015's first fix round
+buffered, and with the copies there are none. The two failing setup
+endpoints at this stage are map entry paths in both runs. A few figures got
+worse with the copies: the spread over all registers at slow grows from
+0.647 to 0.826 ns (the map entries and pipe FIFOs now set both ends), the
+stage adds 22 more hold buffers, the input and SRAM read path groups lose
+0.109 and 0.144 ns of setup slack (to 0.981 and 1.482 ns), and the enable
+hold slack at the four original gates falls to 0.32 ns. The copies' 2 mm
+enable nets got two repeaters each and keep 7.3 ns of setup slack.
+
 Not run
 -------
 
-* No stage after the tree stage, so the final insertion delay and the fix
-  stage's clock-pin buffers with the change are not measured.
+* No stage after global route, so the final insertion delay and the fix
+  stage's clock-pin buffers with the change are not measured, and the
+  87.5 MHz period was not tried.
 * Equivalence, crossings and the scan shift on a netlist with gate copies.
   The copies take the same ``GATE`` and ``SCE`` nets as their originals.
 * A probe script that read the SDC again in a fresh session reported a hold

@@ -199,7 +199,7 @@ recorded sign-off run, as ``signoff run --record`` wrote them.
    * - 018
      - c49f5fb (scripts of 201f140)
      - tree stage alone on run 015's placement, twice with a change to the
-       write queue's clock gates
+       write queue's clock gates, and global route with the better one
      - +0.019 at the tree stage, all three
      -
      - +0.079 at the tree stage

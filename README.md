@@ -137,7 +137,8 @@ Known limits and weaknesses:
   the queue, and those registers see up to 4.602 ns of insertion delay at
   slow against a mean of 3.388 ns (the specification's clock section). Every
   limit holds. A gate copy for each register group, placed before the trees
-  are built, brought the queue to the mean arrival at the tree stage
+  are built, brought the queue to the mean arrival and cleared its slow clock
+  pins at the tree stage and at global route
   (`runs/018_write_queue_tree.patch`, not applied in this release).
 - The floorplan stage sizes the core from the synthesized netlist, so the
   RTL change after freeze made the outline one site (0.48 um) narrower than
