@@ -185,7 +185,9 @@ final: $(FLOW_DIR)/final.odb
 # $(call write_views,LAYOUT_DIR,HANDOFF_DIR,ENVIRONMENT,TARGET,DATABASE_TARGET)
 # Sessions of their own for the layout, for the constraints of each mode and
 # corner, and for the timing model of each corner. Logs and intermediate files
-# go to HANDOFF_DIR/work.
+# go to HANDOFF_DIR/work. Each timing model's groups are put in a fixed order
+# once it is written (flow/scripts/liberty_order.py), so that a rebuilt model
+# equals the committed one.
 HANDOFF ?= $(CURDIR)/build/handoff
 
 define write_views
@@ -200,6 +202,7 @@ define write_views
 	        VIEW=sdc VIEW_CORNER=$$corner VIEW_MODE=$$mode $(OPENROAD) -log $(2)/work/sdc_$${mode}_$$corner.log $(SCRIPTS)/views.tcl; \
 	    done; \
 	    VIEW=lib VIEW_CORNER=$$corner $(OPENROAD) -log $(2)/work/lib_$$corner.log $(SCRIPTS)/views.tcl; \
+	    python3 $(SCRIPTS)/liberty_order.py $(2)/bloater_fdi_$$corner.lib; \
 	done; \
 	cp $(1)/final.gds $(2)/bloater_fdi.gds; \
 	VIEW=manifest $(OPENROAD) -log $(2)/work/manifest.log $(SCRIPTS)/views.tcl
