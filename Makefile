@@ -213,29 +213,36 @@ views: $(FLOW_DIR)/final.odb
 
 # View checks
 # Each view set is read back in fresh sessions and its timing models are held
-# to the block's own port timing (scripts/check_views.tcl). The seen-to-fail
-# run spoils a copy of the 84 MHz set: a pin left out of the abstract, one
-# setup value of the slow model, and one clock-to-output table of the fast
-# model taken from the slow one.
+# to the block's own port timing (scripts/check_views.tcl). Each hand-off SDC,
+# read alone on its database, is held to the sign-off report's output slack,
+# so these checks follow the sign-off runs. The seen-to-fail run spoils a copy
+# of the 84 MHz set: a pin left out of the abstract, one setup value of the
+# slow model, one clock-to-output table of the fast model taken from the slow
+# one, and the shift mode's fast SDC with its port budgets counted from the
+# ideal clock.
 VIEWS_CHECK := openroad -no_init -no_splash -exit -threads 4 $(CURDIR)/scripts/check_views.tcl
 
 check-views:
-	VIEWS_DIR=$(HANDOFF) VIEWS_WORK=$(HANDOFF)/work/check $(VIEWS_CHECK)
+	VIEWS_DIR=$(HANDOFF) VIEWS_WORK=$(HANDOFF)/work/check VIEWS_DB=$(FLOW_DIR)/final.odb \
+	    VIEWS_SIGNOFF=$(BASE_SIGNOFF_REPORT) $(VIEWS_CHECK)
 
 check-eco-views:
-	VIEWS_DIR=$(ECO_HANDOFF) VIEWS_WORK=$(ECO_HANDOFF)/work/check $(VIEWS_CHECK)
+	VIEWS_DIR=$(ECO_HANDOFF) VIEWS_WORK=$(ECO_HANDOFF)/work/check VIEWS_DB=$(ECO_DIR)/final.odb \
+	    VIEWS_SIGNOFF=$(ECO_SIGNOFF_REPORT) $(VIEWS_CHECK)
 
 check-views-fails:
 	rm -rf $(HANDOFF)/work/spoiled
 	python3 tests/cases/views_spoil.py $(HANDOFF) $(HANDOFF)/work/spoiled
-	if VIEWS_DIR=$(HANDOFF)/work/spoiled VIEWS_WORK=$(HANDOFF)/work/spoiled/work $(VIEWS_CHECK) \
-	        > $(HANDOFF)/work/spoiled/check.log; then \
+	python3 tests/cases/views_spoil_sdc.py $(HANDOFF) $(HANDOFF)/work/spoiled
+	if VIEWS_DIR=$(HANDOFF)/work/spoiled VIEWS_WORK=$(HANDOFF)/work/spoiled/work VIEWS_DB=$(FLOW_DIR)/final.odb \
+	        VIEWS_SIGNOFF=$(BASE_SIGNOFF_REPORT) $(VIEWS_CHECK) > $(HANDOFF)/work/spoiled/check.log; then \
 	    echo "FAIL: the views check passed spoiled views"; exit 1; \
 	fi
 	grep '^FAIL: the abstract has the netlist' $(HANDOFF)/work/spoiled/check.log
 	grep -A5 '^FAIL: slow model' $(HANDOFF)/work/spoiled/check.log | grep -F 'in_data[5] setup_rise'
 	grep -A5 '^FAIL: fast model' $(HANDOFF)/work/spoiled/check.log | grep -F 'pipe2_valid setup_rise'
 	grep '^FAIL: every feed point of VDD lies on a supply pin' $(HANDOFF)/work/spoiled/check.log
+	grep "^FAIL: shift fast constraints read alone give sign-off's output_hold slack" $(HANDOFF)/work/spoiled/check.log
 
 # Committed abstracts and timing models
 # Built views carry the same header as the committed ones, so that sign-off
@@ -481,9 +488,9 @@ signoff: $(FLOW_DIR)/final.odb views $(POWER_SOURCES)
 	run views-check-fails $(MAKE) --no-print-directory check-views-fails; \
 	run eco $(MAKE) --no-print-directory eco; \
 	run eco-views $(MAKE) --no-print-directory eco-views; \
-	run eco-views-check $(MAKE) --no-print-directory check-eco-views; \
 	run eco-signoff $(ECO_SIGNOFF) -D flow=$(FLOW_DIR) -D layout=$(ECO_DIR)/final -D base=$(FLOW_DIR)/final \
 	    -D handoff=$(ECO_HANDOFF) --out $(ECO_SIGNOFF_OUT); \
+	run eco-views-check $(MAKE) --no-print-directory check-eco-views; \
 	run eco-touched $(MAKE) --no-print-directory eco-touched; \
 	run eco-touched-fails $(MAKE) --no-print-directory eco-touched-fails; \
 	echo "$$passed passed, $$failed failed"; \

@@ -2,7 +2,8 @@
 # timing model to the block's own port timing at its corner.
 # Usage: openroad -no_init -no_splash -exit -threads 4 scripts/check_views.tcl
 # (PLATFORM_DIR in the environment, VIEWS_DIR the hand-off folder, VIEWS_WORK
-# a folder for the sessions' logs and figures)
+# a folder for the sessions' logs and figures, VIEWS_DB the database that the
+# views were written from and VIEWS_SIGNOFF the sign-off report on it)
 
 # Tolerances on port timing
 # The model holds a clock port's net as one capacitance (0.19 pF on
@@ -18,6 +19,13 @@
 # corner's delays at the fast one is 0.2 to 2.5 ns off.
 set clock_offset 0.060
 set tolerance 0.015
+
+# Each hand-off SDC, read alone on its database with the corner's SPEF, must
+# give sign-off's worst output setup and hold slack. On the databases of run
+# 017 they agree within 0.5 ps, which is the report's rounding to five digits
+# at 18 ns. A budget counted from the wrong clock arrival is off by the early
+# to late spread of the tree (0.15 ns at fast) or more.
+set signoff_tolerance 0.005
 
 set views $::env(VIEWS_DIR)
 set work $::env(VIEWS_WORK)
@@ -216,6 +224,29 @@ switch -glob $step {
         write_text $work/$step.figures $figures
         exit
     }
+    ports_* {
+        lassign [split $step _] - mode corner
+        lassign [dict get $libraries $corner] cells sram
+        read_liberty $platform/lib/$cells
+        read_liberty $platform/lib/$sram
+        read_db $::env(VIEWS_DB)
+        read_spef $views/bloater_fdi_$corner.spef
+        read_sdc $views/bloater_fdi_${mode}_$corner.sdc
+        suppress_msg 1010
+        set figures {}
+        foreach side {max min} {
+            set worst ""
+            foreach end [find_timing_paths -to [all_outputs] -path_delay $side -group_path_count 100000 -endpoint_path_count 1] {
+                set slack [get_property $end slack]
+                if {$worst eq "" || $slack < [lindex $worst 0]} {
+                    set worst [list $slack [get_full_name [get_property $end endpoint]]]
+                }
+            }
+            dict set figures $side $worst
+        }
+        write_text $work/$step.figures $figures
+        exit
+    }
     model_* {
         set corner [lindex [split $step _] 1]
         read_liberty $platform/lib/[lindex [dict get $libraries $corner] 0]
@@ -316,6 +347,9 @@ foreach corner $corners {
         dict set sessions netlist_${mode}_$corner [session netlist_${mode}_$corner sta]
     }
     dict set sessions model_$corner [session model_$corner sta]
+    foreach mode {func shift} {
+        dict set sessions ports_${mode}_$corner [session ports_${mode}_$corner openroad]
+    }
 }
 set lef [session lef openroad]
 
@@ -485,6 +519,34 @@ foreach corner $corners {
     }
     if {[llength $mismatches] > 20} {
         puts "  and [expr {[llength $mismatches] - 20}] more"
+    }
+}
+
+# Constraints read alone against sign-off
+# Sign-off reads the project's SDC, whose port budgets follow the clock
+# arrival at a register, and reports the worst slack into the output ports
+# for each mode and corner.
+set signoff_report [expr {[info exists ::env(VIEWS_SIGNOFF)] ? $::env(VIEWS_SIGNOFF) : ""}]
+set report [expr {[file isfile $signoff_report] ? [read_text $signoff_report] : ""}]
+check [expr {$report ne ""}] "the sign-off report ($signoff_report) is there"
+foreach mode {func shift} {
+    foreach corner $corners {
+        set figures [dict get $sessions ports_${mode}_$corner]
+        foreach side {max min} group {output_setup output_hold} {
+            set pattern "\"name\": \"$group/$mode/${corner}_\[^\"\]*\",\\s*\"status\": \"\[^\"\]*\",\\s*\"text\": \"(\[-0-9.eE+\]+) ns"
+            set signoff ""
+            regexp $pattern $report -> signoff
+            lassign [expr {[dict exists $figures $side] ? [dict get $figures $side] : {{} {}}}] alone port
+            set close [expr {[finite $signoff] && [finite $alone] && abs($alone - $signoff) <= $signoff_tolerance}]
+            if {[finite $alone]} {
+                set alone [format %.4f $alone]
+            }
+            if {$signoff eq ""} {
+                set signoff none
+            }
+            check $close [format "%s %s constraints read alone give sign-off's %s slack within %.0f ps (alone %s ns at %s, sign-off %s ns)" \
+                $mode $corner $group [expr {1000 * $signoff_tolerance}] $alone $port $signoff]
+        }
     }
 }
 
