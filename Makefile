@@ -242,6 +242,7 @@ check-views-fails:
 	grep -A5 '^FAIL: slow model' $(HANDOFF)/work/spoiled/check.log | grep -F 'in_data[5] setup_rise'
 	grep -A5 '^FAIL: fast model' $(HANDOFF)/work/spoiled/check.log | grep -F 'pipe2_valid setup_rise'
 	grep '^FAIL: every feed point of VDD lies on a supply pin' $(HANDOFF)/work/spoiled/check.log
+	grep '^pass: the sign-off report' $(HANDOFF)/work/spoiled/check.log
 	grep "^FAIL: shift fast constraints read alone give sign-off's output_hold slack" $(HANDOFF)/work/spoiled/check.log
 
 # Committed abstracts and timing models
