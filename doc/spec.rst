@@ -1106,9 +1106,93 @@ Clock structure
 ---------------
 
 The ``clk_cell`` root enters on the west edge. A trunk carries it to the centre
-of the band, and the tree is balanced from there. Leaves are clusters of at
-most eight sinks, because the kit's libraries set a default maximum fanout of
-8.
+of the band, and the tree is balanced from there. Release 1.0 built its trees
+from the tool's stock choice of buffer, ``sg13g2_buf_16`` at every level, and
+its clock network drew 17.3 mW of the block's 40.0 mW at the workload (run
+019). Release 1.1 sizes each level for what it drives. The figures below are
+at the slow corner, with 0.19 fF per um of wire (the flow's estimate, 1.12 times
+nominal) and the Liberty's pin capacitances: 2.8 fF at a register's ``CLK``,
+5.0 fF at a clock gate's, and 3.7, 8.6 and 17.0 fF at the inputs of
+``sg13g2_buf_4``, ``_8`` and ``_16``.
+
+.. list-table:: Clock tree levels
+   :header-rows: 1
+
+   * - level
+     - driver
+     - load at slow
+     - transition at slow
+   * - trunk and tree levels, a buffer every 400 um at most
+     - ``sg13g2_buf_8``
+     - 400 um of wire and up to four buffer inputs, about 110 fF
+     - about 0.1 ns
+   * - leaf of up to 8 registers within 50 um
+     - ``sg13g2_buf_4``
+     - 8 clock pins and about 100 um of wire, about 45 fF
+     - about 0.09 ns
+   * - gate tree, 4 gates a leaf
+     - ``sg13g2_buf_4`` or ``_8`` by its wire
+     - up to 4 gate inputs and their wire
+     - under 0.15 ns
+   * - below a clock gate
+     - the gate (``sg13g2_slgcp_1``) drives its subtree's first buffer,
+       ``sg13g2_buf_8``
+     - 8.6 fF and a short wire
+     - under 0.15 ns
+   * - balancing delay
+     - ``sg13g2_buf_8``
+     - the next buffer
+     - about 0.05 ns
+
+A ``sg13g2_buf_4`` gives about 1.4 ps of transition per fF at the slow corner
+and a ``sg13g2_buf_8`` about 0.7 ps. So a leaf of eight registers needs no
+stronger driver than ``sg13g2_buf_4``. A ``sg13g2_buf_16`` would make its
+transition 0.03 ns for 4.6 times the input capacitance and about three times
+the internal power, and its input adds to the wire of the level above. The
+libraries' fanout limit of 8 holds on every level, so a leaf has at most 8
+sinks and a tree buffer at most 8 loads.
+
+Each clock gate is placed at its registers. Where a gate's registers fall
+into groups more than 400 um apart, the tree stage gives it a copy for each
+further group, with the same ``GATE`` and ``SCE`` inputs, placed at that
+group's centre. Groups of fewer than 8 registers join the nearest larger
+one. In this RTL only the write queue's four words split, each into its 32
+cell bits in the north-west corner and its 22 tags south of bank 1, so there
+are 80 gates. A copy's enable is the same net as its original's. It runs
+about 2 mm to the copy and kept 7.3 ns of setup slack at global route in
+run 018. In ``shift`` every copy passes the clock, as its original does,
+through its ``SCE`` pin on ``scan_en``.
+
+The tree builder clusters no gated net of 200 sinks or fewer, so below each
+gate it builds an H-tree whose ends each drive a few registers. The map
+entries spread each copy's 90 registers over up to 1.3 mm of the band, so an
+end drives 5 or 6 registers on average. These nets switch only while their
+gate is enabled (a map entry's copies once a subframe at most, a FIFO word
+once in eight writes to its pipe), and together they draw about 0.3 mW.
+
+``clk_ring`` has a tree of its own in the west end, built the same way: a
+``sg13g2_buf_8`` root and ``sg13g2_buf_4`` leaves of up to 8 registers. The
+ring slave's cells are held in a strip 80 um wide along the west edge, beside
+the ring pins, so that its 340 registers and their tree stay within about
+1.1 mm of the ring pins. Left free, placement spread them up to 1.4 mm east
+towards the bridge.
+
+The tree stage must meet these figures on its own, on placement parasitics,
+so that the fix stage has no clock pin to buffer after routing:
+
+.. list-table:: Clock tree targets
+   :header-rows: 1
+
+   * - figure
+     - target
+   * - transition at every register and SRAM clock pin, slow corner
+     - at most 0.15 ns
+   * - spread of insertion delay over the ``clk_cell`` registers, slow corner
+     - at most 1.0 ns
+   * - SRAM lead over the mean register arrival
+     - 0.8 ns at slow, about 0.35 ns at fast
+   * - clock buffers with a fanout above 8
+     - none
 
 The SRAM clock pins hang on a branch of their own that leaves the tree inside
 each channel, so that the part that the flops do not also use stays short. The

@@ -45,6 +45,12 @@ foreach inst [$block getInsts] {
     }
 }
 set placed [expr {($macro_area + $cell_area) / ($core_width * $core_height)}]
+set die [$block getDieArea]
+check [expr {[$die xMin] == 0 && [$die yMin] == 0 && [$die xMax] == [um $die_width] && [$die yMax] == [um $die_height] \
+    && [$core xMin] == [um $core_margin_x] && [$core yMin] == [um $core_margin_y] \
+    && [$core xMax] == [um [expr {$die_width - $core_margin_x}]] && [$core yMax] == [um [expr {$die_height - $core_margin_y}]]}] \
+    [format "die %.2f x %.2f um, core %.2f x %.2f um (fixed outline %.2f x %.2f um)" [dbu [$die dx]] [dbu [$die dy]] \
+        $core_width $core_height $die_width $die_height]
 set ratio [expr {$core_width / $core_height}]
 check [expr {$ratio >= 3.6 && $ratio <= 4.4}] [format "core %.1f x %.1f um, aspect %.2f:1 (3.6 to 4.4)" $core_width $core_height $ratio]
 # The core is sized for 52% of macros and synthesized cells. Scan, buffers
@@ -146,6 +152,30 @@ check [expr {$on_macro == 0}] "no cell on a macro ($on_macro)"
 check [expr {$between_backs == 0}] "no cell between the backs of two pairs ($between_backs)"
 check [expr {$intruders == 0}] "channels hold only their own cells ($intruders others, $fenced own)"
 check [expr {$fenced > 0}] "channels hold their pairs' cells ($fenced)"
+
+# Ring slave strip
+# Every clk_ring register lies in the strip along the west edge. Before the
+# tree is built their clock pins sit on the clk_ring net itself.
+set strip [$block findRegion ring_slave]
+if {$strip eq "NULL"} {
+    check 0 "ring slave strip exists"
+} else {
+    set strip_box [lindex [$strip getBoundaries] 0]
+    set ring_registers 0
+    set outside 0
+    foreach iterm [[$block findNet clk_ring] getITerms] {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isSequential]} continue
+        incr ring_registers
+        set box [$inst getBBox]
+        if {[$box xMin] < [$strip_box xMin] || [$box xMax] > [$strip_box xMax] \
+                || [$box yMin] < [$strip_box yMin] || [$box yMax] > [$strip_box yMax]} {
+            incr outside
+        }
+    }
+    check [expr {$ring_registers > 0 && $outside == 0}] [format "clk_ring registers in the west strip, x %.1f to %.1f um (%d of %d outside)" \
+        [dbu [$strip_box xMin]] [dbu [$strip_box xMax]] $outside $ring_registers]
+}
 
 # Pins
 set die [$block getDieArea]

@@ -23,6 +23,116 @@ foreach bank $banks {
     $clock_pin disconnect
 }
 
+# Clock gates over distant register groups
+# Placement puts each write-queue word's 32 cell bits beside the write data
+# registers in the north-west corner and its 22 tags beside the pointers,
+# 1.4 mm away. The tree builder clones a gate only across a gap longer than
+# the resizer's longest wire (1,955 um here), and it clusters no gated net of
+# 200 sinks or fewer. Each word therefore kept one gate, which the builder
+# moved into bank 0, and an H-tree whose unbuffered leaf nets crossed the gap.
+# A gate whose registers fall into groups further apart than the split gap
+# gets a copy for each further group, with the same inputs, placed at that
+# group. Groups smaller than the cluster size join the nearest larger one.
+proc group_root {leader index} {
+    while {[lindex $leader $index] != $index} {
+        set index [lindex $leader $index]
+    }
+    return $index
+}
+
+proc split_clock_gates {gap smallest} {
+    set block [ord::get_db_block]
+    set copies 0
+    foreach gate [$block getInsts] {
+        set output [$gate findITerm GCLK]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set net [$output getNet]
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] ok x y
+                lappend sinks [list $iterm $x $y]
+            }
+        }
+
+        # Groups linked by steps no longer than the gap
+        set count [llength $sinks]
+        set leader {}
+        for {set i 0} {$i < $count} {incr i} {
+            lappend leader $i
+        }
+        for {set i 0} {$i < $count} {incr i} {
+            lassign [lindex $sinks $i] iterm x y
+            for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+                lassign [lindex $sinks $j] other other_x other_y
+                if {abs($x - $other_x) + abs($y - $other_y) <= $gap} {
+                    lset leader [group_root $leader $i] [group_root $leader $j]
+                }
+            }
+        }
+        set groups {}
+        for {set i 0} {$i < $count} {incr i} {
+            dict lappend groups [group_root $leader $i] [lindex $sinks $i]
+        }
+        set large [dict filter $groups script {key members} {expr {[llength $members] >= $smallest}}]
+        if {[dict size $large] < 2} continue
+
+        # Stragglers to the nearest large group
+        set centres {}
+        dict for {key members} $large {
+            set sum_x 0
+            set sum_y 0
+            foreach member $members {
+                incr sum_x [lindex $member 1]
+                incr sum_y [lindex $member 2]
+            }
+            dict set centres $key [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+        }
+        dict for {key members} $groups {
+            if {[dict exists $large $key]} continue
+            foreach member $members {
+                lassign $member iterm x y
+                set nearest [lindex [lsort -integer -index 1 [lmap {other centre} $centres {
+                    list $other [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+                }]] 0 0]
+                dict lappend large $nearest $member
+            }
+        }
+
+        # The gate keeps the group nearest to it
+        lassign [$gate getLocation] gate_x gate_y
+        set kept [lindex [lsort -integer -index 1 [lmap {key centre} $centres {
+            list $key [expr {abs($gate_x - [lindex $centre 0]) + abs($gate_y - [lindex $centre 1])}]
+        }]] 0 0]
+        set part 0
+        dict for {key members} $large {
+            if {$key == $kept} continue
+            incr part
+            set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_part_$part]
+            foreach iterm [$gate getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+                }
+            }
+            set part_net [odb::dbNet_create $block [$net getName]_part_$part]
+            $part_net setSigType CLOCK
+            [$copy findITerm GCLK] connect $part_net
+            foreach member $members {
+                set iterm [lindex $member 0]
+                $iterm disconnect
+                $iterm connect $part_net
+            }
+            $copy setLocation {*}[dict get $centres $key]
+            $copy setPlacementStatus PLACED
+            puts [format "clock gate %s: %d registers moved to %s at %.1f %.1f um" [plain_name $gate] \
+                [llength $members] [plain_name $copy] {*}[lmap value [dict get $centres $key] {dbu $value}]]
+            incr copies
+        }
+    }
+    puts "clock gate copies for distant register groups: $copies"
+}
+split_clock_gates [um $clock_gate_split_gap] $clock_cluster_size
+
 # Register trees
 # The tree builder takes the root from the west edge pin, runs a buffered
 # trunk to the centre of the sinks in the band and builds the balanced tree
@@ -30,12 +140,126 @@ foreach bank $banks {
 # and delay buffers balance them against the free branches. Non-default
 # rules are left off, since repair_timing after the tree stops on them
 # (ODB-0445), and so are dummy loads, which the builder can't place on this
-# kit (CTS-0118).
+# kit (CTS-0118). Buffer sizes come from the specification's clock structure.
+# Left to choose, the builder put sg13g2_buf_16 everywhere, and a full
+# max-capacitance derate keeps it from picking the strongest buffer for the
+# ends of the gated H-trees.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -tree_buf $clock_tree_buffer -sink_clustering_buffer $clock_leaf_buffer \
+    -sink_buffer_max_cap_derate 1.0 \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -distance_between_buffers $clock_buffer_distance \
-    -balance_levels -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+    -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+
+# Leaf drivers sized for their leaves
+# Below the clock gates the builder ends its H-trees on buffers sized for the
+# whole gated net, each of which drives a handful of registers. A leaf driver
+# whose registers and wire stay within the leaf buffer's reach takes that
+# buffer instead.
+proc size_clock_leaves {buffer span} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer]
+    set resized 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]] || [$inst getMaster] eq $master} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL"} continue
+        set sinks 0
+        set leaf 1
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                set leaf 0
+                break
+            }
+            incr sinks
+            lassign [$iterm getAvgXY] ok x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {!$leaf || $sinks == 0 || $sinks > 8} continue
+        lassign [$inst getLocation] x y
+        lappend xs $x
+        lappend ys $y
+        set reach [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$reach > $span} continue
+        $inst swapMaster $master
+        incr resized
+    }
+    puts "clock leaf drivers resized to $buffer: $resized"
+}
+size_clock_leaves $clock_leaf_buffer [um $clock_leaf_span]
+
+# Registers at the far end of long clock nets
+# Where the registers of a gate spread over a millimetre of the band, an
+# H-tree end drives registers up to 1 mm apart, and a few free registers hang
+# on a branch net far from the rest. Their clock edges come out slower than
+# the target at the slow corner. The registers of such a net are split into
+# leaves within the leaf span, by halving the longer side of their box, and
+# each leaf away from the driver gets a leaf buffer at its centre.
+proc leaf_groups {sinks span} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] == 1 || $width + $height <= $span} {
+        return [list $sinks]
+    }
+    set index [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $index $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [leaf_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
+        [leaf_groups [lrange $sorted $half end] $span]]
+}
+
+proc split_long_clock_nets {buffer span} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer]
+    set added 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+                lassign [$iterm getAvgXY] ok x y
+                lappend sinks [list $iterm $x $y]
+            }
+        }
+        if {$driver eq "" || ![llength $sinks]} continue
+        lassign [$driver getAvgXY] ok driver_x driver_y
+        set index 0
+        foreach group [leaf_groups $sinks $span] {
+            set xs [lmap sink $group {lindex $sink 1}]
+            set ys [lmap sink $group {lindex $sink 2}]
+            set centre_x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
+            set centre_y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+            if {abs($centre_x - $driver_x) + abs($centre_y - $driver_y) <= $span} continue
+            set name [$net getName]_far_$index
+            set leaf [odb::dbInst_create $block $master clkbuf_$name]
+            set leaf_net [odb::dbNet_create $block clknet_$name]
+            $leaf_net setSigType CLOCK
+            [$leaf findITerm A] connect $net
+            [$leaf findITerm X] connect $leaf_net
+            foreach sink $group {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $leaf_net
+            }
+            $leaf setLocation $centre_x $centre_y
+            $leaf setPlacementStatus PLACED
+            incr index
+            incr added
+        }
+    }
+    puts "leaf buffers for far registers: $added"
+}
+split_long_clock_nets $clock_leaf_buffer [um $clock_leaf_span]
 
 # Clock buffers over the fanout limit
 # Below some clock gates the builder hangs 16 leaf buffers on one buffer,
@@ -101,6 +325,32 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
+
+# Clock buffers driving long wires
+# A leaf driver whose net still runs to distant leaf buffers, or a gated
+# H-tree end over most of a millimetre, gives its registers slow edges. Each
+# such driver is made one size stronger until every register clock pin is
+# within the tree stage's transition target at the slow corner, which leaves
+# room for the routed wires.
+set stronger {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+for {set pass 0} {$pass < 3} {incr pass} {
+    set drivers {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {[get_property $pin slew_max] <= $clock_pin_target} continue
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [dict exists $stronger [[[$iterm getInst] getMaster] getName]]} {
+                dict set drivers [$iterm getInst] 1
+            }
+        }
+    }
+    if {![dict size $drivers]} break
+    foreach inst [dict keys $drivers] {
+        $inst swapMaster [[ord::get_db] findMaster [dict get $stronger [[$inst getMaster] getName]]]
+    }
+    puts "clock drivers made stronger: [dict size $drivers]"
+    estimate_parasitics -placement
+}
 
 # Nets of the clk_cell tree ahead of any clock gate, with their drivers
 proc clock_tree_nets {root} {
@@ -249,6 +499,30 @@ foreach clock {clk_cell clk_ring} {
         puts $report [format "%-8s %-4s insertion mean %.3f  min %.3f  max %.3f ns  (%d registers)" $clock $corner \
             [expr {[dict get $means $corner] * 1e9}] [lindex $times 0] [lindex $times end] [llength $times]]
     }
+}
+
+# Transition at the register and SRAM clock pins
+set clock_pin_limit 0.15
+foreach corner {slow fast} {
+    set scene [list [sta::find_scene $corner]]
+    set worst 0.0
+    set worst_pin ""
+    set over 0
+    set count 0
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set vertex [lindex [$pin vertices] 0]
+        set slew [tcl::mathfunc::max {*}[lmap edge {rise fall} {$vertex slew_scenes_string $edge $scene max 0 4}]]
+        incr count
+        if {$slew > $clock_pin_limit} {
+            incr over
+        }
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    puts $report [format "clock pins %-4s worst transition %.3f ns at %s, %d of %d above %.3f ns" $corner $worst \
+        $worst_pin $over $count $clock_pin_limit]
 }
 
 set port_cells {}

@@ -30,31 +30,34 @@ foreach inst [$block getInsts] {
 }
 
 # Core size
-# The turned macros are 626.7 um wide and 784.48 um tall. Core area is
-# (macros + cells) / utilization at an aspect of about 4:1, widened if the
-# macro row with its west end column would not fit.
-set core_area [expr {($macro_area + $cell_area) / $utilization}]
-set core_height [expr {sqrt($core_area / $aspect)}]
-set core_width [expr {$core_area / $core_height}]
+# The die is the outline fixed at RTL freeze. The turned macros are 626.7 um
+# wide and 784.48 um tall, and the macro row with its west end column must
+# fit across the core.
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+set core_height [expr {$die_height - 2 * $core_margin_y}]
+foreach {size step} [list $core_width $site_width $core_height $row_height] {
+    if {abs($size / $step - round($size / $step)) > 1e-6} {
+        error "core size $size um is not a whole number of $step um steps"
+    }
+}
 set macro_step [expr {ceil($macro_width / $site_width) * $site_width}]
 set row_width [expr {$west_end + 8 * $macro_step + 4 * $channel + 3 * $back_gap}]
 if {$core_width < $row_width} {
-    set core_width $row_width
-    set core_height [expr {$core_area / $core_width}]
+    error "macro row of $row_width um does not fit in the core's $core_width um"
 }
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set band [expr {$core_height - $macro_height}]
 if {$band < $min_band} {
     error "band below the macros is $band um, under $min_band um"
 }
-set die_width [expr {$core_width + 2 * $core_margin_x}]
-set die_height [expr {$core_height + 2 * $core_margin_y}]
+set start_utilization [expr {($macro_area + $cell_area) / ($core_width * $core_height)}]
 puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%.3f mm2, %.2f:1), band %.1f um, row %.1f um" \
     $cell_area $macro_area $core_width $core_height [expr {$core_width * $core_height / 1e6}] \
     [expr {$core_width / $core_height}] $band $row_width]
-puts [format "die %.2f x %.2f um, starting utilization %.1f%%" $die_width $die_height \
-    [expr {100.0 * ($macro_area + $cell_area) / ($core_width * $core_height)}]]
+puts [format "die %.2f x %.2f um, starting utilization %.1f%%" $die_width $die_height [expr {100.0 * $start_utilization}]]
+if {abs($start_utilization - $utilization) > 0.02} {
+    error [format "starting utilization %.1f%% is more than 2 points from %.0f%%" \
+        [expr {100.0 * $start_utilization}] [expr {100.0 * $utilization}]]
+}
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \

@@ -1,6 +1,11 @@
 # Floorplan and scan targets, read by the stages and by the floorplan check
 
-# Core size
+# Outline
+# Fixed at RTL freeze from 52% starting utilization at an aspect of 4:1. The
+# floorplan stage still works out the starting utilization of each netlist,
+# and stops if it falls outside the check's range.
+set die_width 5987.04
+set die_height 1515.78
 set utilization 0.52
 set aspect 4.0
 set site_width 0.48
@@ -31,6 +36,10 @@ set max_signal_layer Metal5
 set cell_chains 7
 set ring_chain 7
 
+# Placement
+# Width of the ring slave's strip along the west edge
+set ring_fence_width 80.0
+
 # Timing repair at placement
 set setup_passes 6
 set hold_margin 0.1
@@ -38,12 +47,20 @@ set hold_margin 0.1
 # Clock tree
 # The libraries' fanout limit of 8 binds the tree as well, so leaves are
 # clusters of at most 8 sinks.
-set clock_root_buffer sg13g2_buf_16
-set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_8
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set clock_tree_buffer sg13g2_buf_8
+set clock_leaf_buffer sg13g2_buf_4
+# Width plus height of the box around a leaf buffer and its registers
+set clock_leaf_span 150
+# Register clock-pin transition that the tree stage holds on placement estimates
+set clock_pin_target 0.12
 set clock_cluster_size 8
 set clock_cluster_diameter 50
 set clock_buffer_distance 400
-set sram_clock_buffer sg13g2_buf_8
+# Registers of one clock gate further apart than this get a gate of their own.
+set clock_gate_split_gap 400
+set sram_clock_buffer sg13g2_buf_16
 set sram_clock_lead 0.8
 set sram_tap_trials 6
 set sram_tap_reach 6
