@@ -31,6 +31,11 @@ sdc = ["constraints/bloater_fdi_shift.sdc"]
 [power]
 mode = "func"
 
+# Release 1.1 goal: power at the sustained workload (release 1.0: 40.0 mW)
+[[goal]]
+figure = "power_mw"
+max = 35.0
+
 # The kit's extra rule decks are left out, as a release run leaves them out
 # above 10,000 cells. They run once on the release GDS through
 # signoff/bloater_fdi_drc_extra.toml.

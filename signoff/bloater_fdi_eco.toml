@@ -48,6 +48,11 @@ reason = "the 87.5 MHz stepping may only resize, buffer and move cells on the si
 figure = "period_ns"
 max = 11.428
 
+# Release 1.1 goal: power at the sustained workload (release 1.0: 41.6 mW)
+[[goal]]
+figure = "power_mw"
+max = 36.5
+
 # The kit's extra rule decks are left out, as a release run leaves them out
 # above 10,000 cells. They run once on the release GDS through
 # signoff/bloater_fdi_drc_extra.toml.
