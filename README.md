@@ -23,8 +23,21 @@ in one piece (run 017, `17 passed, 0 failed`, 2 h 54 min at 8 threads), with
 SIGNOFF PASS for both databases, and both passed `signoff run` with
 `--release` on the databases that it built. Its final DEFs equal those of
 run 015, first built at commit 6fd9872. The kit's extra DRC decks passed on
-the release GDS with no marker (run 011, fourth start). The commits after
-c49f5fb change only documents and run records.
+the release GDS with no marker (run 011, fourth start).
+
+A second clean `make signoff`, on a clone of c0aae35 (the same design and
+flow), ended `16 passed, 1 failed` in 176 minutes. Every figure equalled
+run 017's and the base got SIGNOFF PASS, but the ECO's sign-off failed its
+`rebuilt` check: the rebuilt ECO models held the two timing groups of
+`rst_cell_n` (related to `clk_ring` and to `clk_cell`, same values) in the
+other order. The timing model writer's group order is not fixed from one run
+to the next, so a clean run of c49f5fb passes or fails that check by chance.
+Commit 1479459 makes the views stage sort each pin's timing groups
+(`flow/scripts/liberty_order.py`), and commit COMMIT_VIEWS renews the
+committed models of release 1.0 in that order. To rebuild release 1.0, check
+out c49f5fb and take `flow/scripts/liberty_order.py`, the `write_views`
+recipe of the Makefile and `views/` from COMMIT_VIEWS, or accept that the
+ECO's `rebuilt` check may fail on group order alone.
 
 | database | built by | signed off by | verdict |
 |---|---|---|---|
