@@ -167,3 +167,85 @@ bounds that the fixes rely on, and the runs are the testbench's plusargs.
        with unwrapped addresses, and the queue holds 8 descriptors. Reads at
        nearly one a cycle (DR10) drain the backlog.
      - ``workload``, the model's random runs of the memory schedule
+
+Clock structure of release 1.1
+------------------------------
+
+The clock structure section of the specification was rewritten for release
+1.1, with each level sized from its load, and reviewed the same way, from
+the requirements and the specification alone. CR1 to CR7 are its findings.
+The fixes are in the specification, and the covering run is the new base's
+build and sign-off (run 021).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - CR1
+     - SRAM input hold is budgeted against the mean register arrival, but
+       the launching write bus register may sit early in the spread. In run
+       015 the earliest register was 0.29 ns before the mean, which leaves
+       0.46 ns of advance: 0.4 + 0.05 + 0.46 - 0.2 - 1.16 = -0.45 ns at
+       slow. At fast, with the 0.09 ns of OCV that the budget left out,
+       -0.18 ns.
+     - medium
+     - The budget now takes the advance that an early register sees and the
+       fast corner's OCV, and plans one delay cell a near-bank bit (about
+       0.6 ns at slow) out of the write bus's 6.6 ns of setup slack. Hold
+       repair at the tree and fix stages places them.
+     - the tree stage's A_DIN and A_BM hold report, sign-off hold at slow
+       and fast, run 021
+   * - CR2
+     - The fast columns of the SRAM hold table sit at the fast library's
+       index points, not at the transitions of the first column. At
+       0.192 ns and 0.008 ns the fast A_DIN hold is 0.446 ns, not 0.43 ns.
+     - low
+     - The specification says so and gives the 0.446 ns figure, and the
+       fast hold budget uses 0.45 ns.
+     - none needed beyond the corrected text
+   * - CR3
+     - A spread of 1.0 ns exceeds what a short scan hop absorbs (0.55 ns at
+       slow, 0.22 ns at fast), between a free leaf and a gated one.
+     - medium
+     - Hold repair at the tree and fix stages runs with ``scan_en`` free, so
+       shift paths are repaired with the functional ones. The chains are not
+       reordered after the tree is built.
+     - sign-off hold in ``shift`` at slow and fast, run 021
+   * - CR4
+     - The ECO round reads only the functional constraints, so a resize that
+       speeds up a driver of a scan input could break ``shift`` hold unseen
+       by the round.
+     - low
+     - Not changed. The round's hold repair covers the functional paths, and
+       the ECO's sign-off times ``shift`` at both corners and would fail on
+       such a path.
+     - the ECO's sign-off, run 021
+   * - CR5
+     - The ``pipe*`` output budget assumed 2 ns of clock insertion, and the
+       tree targets set no insertion limit. At about 3.7 ns with OCV the
+       budget is about 1.4 ns, not 3.3 ns.
+     - low
+     - The budget is corrected, and the tree targets add an insertion limit
+       at the registers.
+     - the tree stage's clock report, sign-off's output slack, run 021
+   * - CR6
+     - The ``clk_ring`` tree was written as one ``sg13g2_buf_8`` root over
+       43 leaves, over the fanout limit of 8, with about 368 fF on one net
+       (about 0.3 ns of transition).
+     - low
+     - The text now gives ``sg13g2_buf_8`` tree levels with a buffer every
+       400 um at most and at most 8 loads each, as the builder makes them.
+     - the tree stage's fanout and transition figures, run 021
+   * - CR7
+     - Figures that disagreed: 0.343 ns of uncertainty in the budgets against
+       the ECO's 0.357 ns, a transition target of 0.2 ns at A_CLK against
+       0.15 ns, the enable's length, and 0.03 ns for a ``sg13g2_buf_16`` leaf
+       where the Liberty gives 0.042 ns.
+     - low
+     - Corrected in the specification.
+     - none needed beyond the corrected text

@@ -1111,7 +1111,8 @@ from the tool's stock choice of buffer, ``sg13g2_buf_16`` at every level, and
 its clock network drew 17.3 mW of the block's 40.0 mW at the workload (run
 019). Release 1.1 sizes each level for what it drives. The figures below are
 at the slow corner, with 0.19 fF per um of wire (the flow's estimate, 1.12 times
-nominal) and the Liberty's pin capacitances: 2.8 fF at a register's ``CLK``,
+nominal) and the typical Liberty's pin capacitances, which lie 5 to 9% above
+the slow ones: 2.8 fF at a register's ``CLK``,
 5.0 fF at a clock gate's, and 3.7, 8.6 and 17.0 fF at the inputs of
 ``sg13g2_buf_4``, ``_8`` and ``_16``.
 
@@ -1147,7 +1148,7 @@ nominal) and the Liberty's pin capacitances: 2.8 fF at a register's ``CLK``,
 A ``sg13g2_buf_4`` gives about 1.4 ps of transition per fF at the slow corner
 and a ``sg13g2_buf_8`` about 0.7 ps. So a leaf of eight registers needs no
 stronger driver than ``sg13g2_buf_4``. A ``sg13g2_buf_16`` would make its
-transition 0.03 ns for 4.6 times the input capacitance and about three times
+transition 0.04 ns for 4.6 times the input capacitance and about three times
 the internal power, and its input adds to the wire of the level above. The
 libraries' fanout limit of 8 holds on every level, so a leaf has at most 8
 sinks and a tree buffer at most 8 loads.
@@ -1159,7 +1160,7 @@ group's centre. Groups of fewer than 8 registers join the nearest larger
 one. In this RTL only the write queue's four words split, each into its 32
 cell bits in the north-west corner and its 22 tags south of bank 1, so there
 are 80 gates. A copy's enable is the same net as its original's. It runs
-about 2 mm to the copy and kept 7.3 ns of setup slack at global route in
+about 2 mm from the enable logic beside the original to the copy and kept 7.3 ns of setup slack at global route in
 run 018. In ``shift`` every copy passes the clock, as its original does,
 through its ``SCE`` pin on ``scan_en``.
 
@@ -1171,7 +1172,9 @@ gate is enabled (a map entry's copies once a subframe at most, a FIFO word
 once in eight writes to its pipe), and together they draw about 0.3 mW.
 
 ``clk_ring`` has a tree of its own in the west end, built the same way: a
-``sg13g2_buf_8`` root and ``sg13g2_buf_4`` leaves of up to 8 registers. The
+``sg13g2_buf_8`` root, ``sg13g2_buf_8`` tree levels with a buffer every
+400 um at most and at most 8 loads each, and ``sg13g2_buf_4`` leaves of up
+to 8 registers. The
 ring slave's cells are held in a strip 80 um wide along the west edge, beside
 the ring pins, so that its 340 registers and their tree stay within about
 1.1 mm of the ring pins. Left free, placement spread them up to 1.4 mm east
@@ -1189,10 +1192,22 @@ so that the fix stage has no clock pin to buffer after routing:
      - at most 0.15 ns
    * - spread of insertion delay over the ``clk_cell`` registers, slow corner
      - at most 1.0 ns
+   * - insertion delay at the ``clk_cell`` registers, slow corner
+     - at most about 4.5 ns, which keeps the ``pipe*`` output budget
+       positive
    * - SRAM lead over the mean register arrival
      - 0.8 ns at slow, about 0.35 ns at fast
    * - clock buffers with a fanout above 8
      - none
+
+A spread of 1.0 ns is more skew than a short scan hop can take. From a
+register's clock-to-Q to the next register's scan input, a hop has about
+0.55 ns of hold margin at slow and 0.22 ns at fast. Hold repair at the tree
+and fix stages runs with ``scan_en`` left free, so the shift paths are
+repaired with the functional ones, and sign-off times ``shift`` hold at both
+corners. The chains are stitched by location before the tree is built, so a
+hop between a free leaf and a gated one is paid by a hold buffer, not by
+reordering.
 
 The SRAM clock pins hang on a branch of their own that leaves the tree inside
 each channel, so that the part that the flops do not also use stays short. The
@@ -1228,9 +1243,13 @@ is the macro's input hold, which the kit's Liberty gives as follows.
      - 0.48 (0.43) ns
      - 0.64 ns
 
+The fast columns are read at the fast library's own index points (0.004 to
+0.38 ns), not at the slow transitions of the first column. At 0.192 ns on
+A_CLK and 0.008 ns on the pin, the fast A_DIN hold is 0.446 ns.
+
 The hold grows quickly with the transition at A_CLK, and above about 0.3 ns the
 address pins become the worst. The SRAM branch therefore keeps its transition at
-A_CLK below 0.2 ns, where A_DIN and A_BM need up to 1.11 ns at the slow corner
+A_CLK within the tree's 0.15 ns target, where A_DIN and A_BM need up to 1.11 ns at the slow corner
 and 0.43 ns at the fast one. A flop at the west end of a short write net can't
 meet that from its own clock-to-Q of about 0.4 ns. The advance pays most of
 the hold, and delay cells on the near banks' write nets pay the rest out of the
@@ -1351,7 +1370,8 @@ Timing budgets
 --------------
 
 The budgets are for the slow corner (1.08 V, 125 C) at 87.5 MHz, with a period
-of 11.428 ns and a setup uncertainty of 3% (0.343 ns). The SRAM figures are from
+of 11.428 ns and the ECO's setup uncertainty of 0.357 ns (3% of the 84 MHz
+period, which the ECO keeps). The SRAM figures are from
 the kit's Liberty for ``RM_IHPSG13_1P_2048x64_c2_bm_bist``. A_CLK to A_DOUT is
 8.88 to 9.29 ns over the slow tables, 9.05 ns rising at a 0.11 ns clock
 transition and 10 fF, and 9.13 ns at 0.19 ns and 34 fF. The setup of A_DIN,
@@ -1387,20 +1407,25 @@ setup and has about 0.4 ns of clock-to-Q at the slow corner.
      - 2 x 2.0 ns of wire + about 3 ns of logic, + 0.35 + 0.34
      - about 3.7 ns
    * - SRAM input hold on A_DIN and A_BM, slow
-     - 1.11 + 0.05 required, against 0.4 clock-to-Q + 0.05 wire + 0.8 advance
-       less about 0.2 ns of OCV on the unshared branch
-     - about -0.1 ns at the near banks, paid by delay cells
+     - 1.11 + 0.05 required, against 0.4 clock-to-Q + 0.05 wire + the
+       advance that the launching register sees, less about 0.2 ns of OCV
+       on the unshared branch. The advance is set against the mean register
+       arrival, and a write bus register early in the spread sees less: run
+       015 had its earliest register 0.29 ns before the mean, which leaves
+       0.46 ns of advance
+     - about -0.45 ns at the near banks, one delay cell (about 0.6 ns) a bit
    * - SRAM input hold, fast
-     - 0.43 + 0.05 required, against 0.17 clock-to-Q + 0.05 wire + about
-       0.3 ns of advance
-     - about 0.04 ns, delay cells at the near banks
+     - 0.45 + 0.05 required, against 0.17 clock-to-Q + 0.05 wire + the
+       advance seen by an early register (about 0.17 ns in run 015) less
+       about 0.09 ns of OCV
+     - about -0.2 ns at the near banks, paid by the same delay cells
    * - ``in_*`` inputs, 40% (4.57 ns)
      - 11.43 - 4.57 - 0.34 for pin to west-end register
      - about 6 ns
    * - ``pipe*`` outputs, 45% (5.14 ns)
-     - 11.43 - 5.14 - 0.34, less about 2 ns of clock insertion at the east end
-       and 0.6 ns of clock-to-Q and wire
-     - about 3.3 ns
+     - 11.43 - 5.14 - 0.36, less about 3.7 ns of clock insertion at the east
+       end with 5% OCV (3.9 ns) and 0.6 ns of clock-to-Q and wire
+     - about 1.4 ns
 
 The read path from A_DOUT and the clock advance can't be changed by the ECO,
 so they carry their 87.5 MHz margin from the base. Figures from the SRAM rest

@@ -33,10 +33,10 @@ run 017's and the base got SIGNOFF PASS, but the ECO's sign-off failed its
 other order. The timing model writer's group order is not fixed from one run
 to the next, so a clean run of c49f5fb passes or fails that check by chance.
 Commit 1479459 makes the views stage sort each pin's timing groups
-(`flow/scripts/liberty_order.py`), and commit COMMIT_VIEWS renews the
+(`flow/scripts/liberty_order.py`), and commit fd18236 renews the
 committed models of release 1.0 in that order. To rebuild release 1.0, check
 out c49f5fb and take `flow/scripts/liberty_order.py`, the `write_views`
-recipe of the Makefile and `views/` from COMMIT_VIEWS, or accept that the
+recipe of the Makefile and `views/` from fd18236, or accept that the
 ECO's `rebuilt` check may fail on group order alone.
 
 | database | built by | signed off by | verdict |
