@@ -207,3 +207,24 @@ recorded sign-off run, as ``signoff run --record`` wrote them.
      -
      -
      - cause of the late write queue branch found; gate copies proposed for the next base (``runs/018_write_queue_tree.rst``)
+   * - 019
+     - c49f5fb (database of run 017)
+     - power of release 1.0 by group, from sign-off's instance table
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock groups 17.260 of 39.996 mW, free leaf drivers 9.865 mW (``runs/019_power_breakdown.rst``)
+   * - 020
+     - 97cac1f (tries), settings in 7bb4577
+     - tree stage alone on run 017's placement, with the trees sized from
+       their loads
+     - +0.004 to +0.008 at the tree stage
+     - 0
+     - +0.079 at the tree stage
+     -
+     -
+     -
+     - clock power about 9.4 mW against 17.4 mW by the same estimate; 0 to 5 clock pins above 0.15 ns at slow (``runs/020_tree_design.rst``)
