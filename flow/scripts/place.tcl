@@ -22,7 +22,10 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # Global placement
 # Not timing-driven: that mode resizes and buffers cells while it places,
 # before the chains exist. The chains are stitched first and repaired after.
-global_placement -density 0.55 -pad_left 1 -pad_right 1
+# On the outline fixed at RTL freeze a target density of 0.55 made the placer
+# diverge in its last iterations (wire length doubled from 3.1 to 7.0 m), and
+# 0.60 converges.
+global_placement -density 0.60 -pad_left 1 -pad_right 1
 
 # Ring slave fence
 # The ring slave's clk_ring registers are held in a strip along the west edge
