@@ -218,7 +218,7 @@ recorded sign-off run, as ``signoff run --record`` wrote them.
      -
      - clock groups 17.260 of 39.996 mW, free leaf drivers 9.865 mW (``runs/019_power_breakdown.rst``)
    * - 020
-     - 97cac1f (tries), settings in 7bb4577
+     - c0aae35 with the tries uncommitted; the chosen settings in 7bb4577
      - tree stage alone on run 017's placement, with the trees sized from
        their loads
      - +0.004 to +0.008 at the tree stage
