@@ -153,29 +153,31 @@ check [expr {$between_backs == 0}] "no cell between the backs of two pairs ($bet
 check [expr {$intruders == 0}] "channels hold only their own cells ($intruders others, $fenced own)"
 check [expr {$fenced > 0}] "channels hold their pairs' cells ($fenced)"
 
-# Ring slave strip
-# Every clk_ring register lies in the strip along the west edge. Before the
-# tree is built their clock pins sit on the clk_ring net itself.
+# clk_ring registers in the west end
+# The ring slave's cells are held in a strip along the west edge beside the
+# ring pins, and every clk_ring register (the ring's reset synchronizer just
+# south of the strip too) must lie in the west end column. Before the tree is
+# built their clock pins sit on the clk_ring net itself.
 set strip [$block findRegion ring_slave]
-if {$strip eq "NULL"} {
-    check 0 "ring slave strip exists"
-} else {
-    set strip_box [lindex [$strip getBoundaries] 0]
-    set ring_registers 0
-    set outside 0
-    foreach iterm [[$block findNet clk_ring] getITerms] {
-        set inst [$iterm getInst]
-        if {![[$inst getMaster] isSequential]} continue
-        incr ring_registers
-        set box [$inst getBBox]
-        if {[$box xMin] < [$strip_box xMin] || [$box xMax] > [$strip_box xMax] \
-                || [$box yMin] < [$strip_box yMin] || [$box yMax] > [$strip_box yMax]} {
-            incr outside
-        }
+check [expr {$strip ne "NULL"}] "ring slave strip exists"
+set west_limit [expr {[$core xMin] + [um $west_end]}]
+set ring_registers 0
+set outside 0
+set in_strip 0
+foreach iterm [[$block findNet clk_ring] getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isSequential]} continue
+    incr ring_registers
+    set box [$inst getBBox]
+    if {[$box xMax] > $west_limit} {
+        incr outside
     }
-    check [expr {$ring_registers > 0 && $outside == 0}] [format "clk_ring registers in the west strip, x %.1f to %.1f um (%d of %d outside)" \
-        [dbu [$strip_box xMin]] [dbu [$strip_box xMax]] $outside $ring_registers]
+    if {$strip ne "NULL" && [$inst getGroup] ne "NULL" && [[$inst getGroup] getName] eq "ring_slave"} {
+        incr in_strip
+    }
 }
+check [expr {$ring_registers > 0 && $outside == 0}] [format "clk_ring registers in the west end, x up to %.1f um (%d of %d outside, %d in the ring slave strip)" \
+    [dbu $west_limit] $outside $ring_registers $in_strip]
 
 # Pins
 set die [$block getDieArea]
