@@ -939,25 +939,25 @@ Metal5 can cross the macro row.
 Floorplan as built
 ~~~~~~~~~~~~~~~~~~
 
-Run 015 rebuilt the block from a clean checkout at commit 201f140, with the
-bank arbitration of commit 8a92201. Its figures are these.
+Run 021 built release 1.1 from a clean checkout at commit 9e000b1. Its
+figures are these.
 
-.. list-table:: Outline and macro row, run 015
+.. list-table:: Outline and macro row, run 021
    :header-rows: 1
    :widths: 40 25 35
 
    * - figure
      - plan
-     - run 015
+     - run 021
    * - core
      - 5,934 x 1,502 um
-     - 5,966.40 x 1,493.10 um (8.908 mm2, 4.00:1)
+     - 5,966.88 x 1,493.10 um (8.909 mm2, 4.00:1)
    * - die
      -
-     - 5,986.56 x 1,515.78 um (9.074 mm2)
+     - 5,987.04 x 1,515.78 um (9.075 mm2)
    * - west end
      - 300 um
-     - 360.00 um
+     - 360.96 um
    * - channels, gaps between the backs of pairs
      - 140 um, 20 um
      - 140.16 um, 10.26 um
@@ -966,29 +966,31 @@ bank arbitration of commit 8a92201. Its figures are these.
      - 708.6 um, the macro row from y = 718.20 um up
    * - utilization at start, final
      - 52%, about 56%
-     - 51.9%, 56.4% (58,073 cells without fill, and the SRAMs)
+     - 51.9%, 55.8% (57,905 cells without fill, and the SRAMs)
    * - pins north, south, west, east
      - 38, 144, 90, 0
      - 38, 144, 90, 0
 
-The floorplan stage sizes the core from the synthesized cell area, so the
-arbitration change made it one site (0.48 um) narrower than in runs 007 to
-014. The die stays within the die-area goal (9,074,308 against 9,075,036
-um2). The row has a fixed length and stands flush with the east edge, so the
-width that the core has beyond the planned row goes to the west end. The
-gaps between the backs are placement-blocked anyway, so the flow makes them
-only as wide as the two macros' halos (2 x 5.04 um).
+The die is now the outline fixed at RTL freeze, 9,075,036 um2, and no longer
+follows the netlist. Run 015's core had been sized from its synthesized cell
+area and came out one site (0.48 um) narrower. The row has a fixed length and
+stands flush with the east edge, so the width that the core has beyond the
+planned row goes to the west end, which is 0.96 um wider than in run 015
+because the row starts on a site. The gaps between the backs are
+placement-blocked anyway, so the flow makes them only as wide as the two
+macros' halos (2 x 5.04 um).
 
 The placer put the units as the next table shows. Each range holds 90% of
 the unit's named cells (the 5th to the 95th percentile of x) in the final
-layout. The west end holds only the ring slave, the write bus register, the
-write queue and the input's pin registers. The generators and the memory
-controller moved into the band right under banks 1 to 4, and the read bus
-register with them, so the read bus starts under bank 3 rather than at the
-west end. The east part of the band under banks 5 to 7 holds little besides
-the FIFOs.
+layout. The west end holds the ring slave in its strip, the write bus
+register, the write queue's cell bits and the input's pin registers. The
+generators sit right under banks 2 and 3, and the read bus register with them,
+so the read bus starts under bank 3 rather than at the west end, as in run
+015. The east part of the band under banks 5 to 7 holds little besides the
+FIFOs. The main change from run 015 is the ring slave, whose range shrank from
+56 to 1,384 um to the 80 um strip.
 
-.. list-table:: Where the units are, run 015
+.. list-table:: Where the units are, run 021
    :header-rows: 1
    :widths: 30 25 45
 
@@ -996,32 +998,33 @@ the FIFOs.
      - x (um)
      - where
    * - ``fdi_ring_slave``
-     - 56 to 1,384
-     - mostly in the west end, median x 237 um
+     - 14 to 73
+     - in its strip along the west edge, median x 56 um
    * - ``fdi_write_queue``, write bus register
-     - 63 to 1,668
-     - north-west corner under the ``in_*`` pins, beside bank 0
+     - 90 to 1,805 (write bus register 189 to 340)
+     - north-west corner under the ``in_*`` pins, beside bank 0, and the
+       queue's tags in the band under the east end of bank 1
    * - ``fdi_cell_in``
-     - 47 to 1,595
+     - 107 to 1,799
      - pin registers under the ``in_*`` pins, the rest in the band under
        bank 1
    * - ``fdi_reg_bridge``
-     - 543 to 3,033
-     - north half of the band
+     - 787 to 2,772
+     - middle of the band under banks 0 to 3
    * - generators, ``fdi_mem_ctrl``
-     - 1,971 to 2,955 (generators)
-     - a strip right under the macro row, banks 1 to 4
+     - 1,932 to 2,705 (generators)
+     - a strip right under the macro row, banks 2 and 3
    * - ``fdi_map_entry`` (16)
-     - 1,515 to 3,665
+     - 1,569 to 3,660
      - south half of the band
    * - ``fdi_bank_mux`` cell register
-     - 3,407 to 4,011
+     - 3,363 to 4,205
      - band under banks 4 and 5
    * - ``fdi_demux``
-     - 2,857 to 4,826
+     - 2,574 to 4,919
      - south of the band, between the map entries and the FIFOs
    * - ``fdi_pipe_fifo`` (4)
-     - 4,033 to 5,767
+     - 4,079 to 5,752
      - along the south edge beside the ``pipe<k>_*`` pins
 
 Power grid
@@ -1045,7 +1048,7 @@ pitch that the integration notes state. The specification's limit is 3% per
 rail for the chip's grid and the block's together, and the block takes half of
 it (1.5%).
 
-.. list-table:: Grid as built (run 015)
+.. list-table:: Grid as built (run 021)
    :header-rows: 1
 
    * - layer
@@ -1061,36 +1064,39 @@ it (1.5%).
      - 840 crossings a net with TopMetal1, each on a rail's via stack
    * - TopMetal1, core grid
      - 79 pairs of VSS and VDD stripes, 4 um wide and 4 um apart, one every
-       75.6 um from x = 23.68 um (VSS) and 31.68 um (VDD). 13 VDD and 12 VSS
-       stripes run the full core height in the west end and the channels, the
-       others stop at the macro row
+       75.6 um from x = 23.68 um (VSS) and 31.68 um (VDD). 14 VDD and 12 VSS
+       stripes run the full core height in the west end, the channels and the
+       gap between banks 1 and 2, the others stop at the macro row
      - the block's supply pins
    * - TopMetal1, SRAM grids
      - the same columns continued across each SRAM, and one more pair on the
-       VDD! stubs of banks 0, 3, 4 and 7, where no regular VDD stripe falls
-     - stacked vias to the SRAMs' Metal4 pins; 65 VDD and 65 VSS joints
+       VDD! stubs of banks 0, 3, 4, 6 and 7, where no regular VDD stripe falls
+     - stacked vias to the SRAMs' Metal4 pins; 65 VDD and 67 VSS joints
        between core and SRAM stripes at the macro row's south edge
 
 The database makes pins of the core grid's stripes only. The hand-off
 abstract declares the SRAM grids' stripes and joints as supply pins too.
 
-The grid of run 015 differs from that of runs 012 to 014 in three places. The
-stripe columns are counted from the core's west edge, while the macro row
-stands flush with the east edge and is rounded down to a site, so the narrower
-core moved the row 0.96 um west against the columns. Bank 6's stubs now lie
-under a regular VDD stripe, so only four extra pairs were needed instead of
-five. The column at x = 1,770.48 um now falls in the gap between banks 1 and
-2, so its VDD stripe stops at the macro row. Two VSS stripes over the row (x =
-1,762.15 and 3,803.23 um) are cut back to 3.34 and 3.10 um by the edges of
-banks 1 and 4, so they are not joined to the core stripes below them. They
-reach the rest of VSS through their SRAMs' VSS! pins, and the grid stage's
-connectivity check passed on both nets. This is why the grid has 65 VSS joints
-where it had 67.
+The stripe columns are counted from the core's west edge, while the macro row
+stands flush with the east edge and starts on a site. Run 021's core is one
+site wider than run 015's, so the row sits 0.96 um further east against the
+columns, and the grid differs from run 015's in three places. Bank 6's stubs
+again fall between two VDD stripes and get a pair of their own, so there are
+five extra pairs. The VSS stripes at x = 1,762.48 and 3,803.68 um now lie
+wholly on banks 1 and 4, so both are joined to the core stripes below them,
+which gives 67 VSS joints where run 015 had 65. The VDD stripe at x = 1,770.48
+um lies in the gap between banks 1 and 2 and runs the full core height, where
+in run 015 it stopped at the macro row. The grid stage's connectivity check
+passed on both nets.
 
-As a result, the chip's straps cross run 015's stripes at 805 VDD and 808
-VSS points, against 815 a rail in run 014. The feed points of the IR
-analysis are written from run 015's final database, and each of them lies on
-a supply pin of the abstract.
+The chip's straps cross run 021's stripes at 815 VDD and 815 VSS points,
+against 805 and 808 in run 015, and each of them lies on a supply pin of run
+021's abstract. The committed feed points of the IR analysis are still those
+written from run 015's final database. They all lie on supply pins of run
+021's abstract too, although 20 VDD and 30 VSS points, on the SRAM stripes
+that moved with the row, sit up to 0.96 um off the centre line. The list lacks
+the 10 VDD and 7 VSS points on the stripes that run 021 added or lengthened,
+so it has to be written again from run 021's final database.
 
 The Metal5 straps need no via array of their own. Where a TopMetal1 stripe
 crosses a strap, the strap lies on the rail's via stack, and the grid stage
@@ -1174,11 +1180,13 @@ once in eight writes to its pipe), and together they draw about 0.3 mW.
 ``clk_ring`` has a tree of its own in the west end, built the same way: a
 ``sg13g2_buf_8`` root, ``sg13g2_buf_8`` tree levels with a buffer every
 400 um at most and at most 8 loads each, and ``sg13g2_buf_4`` leaves of up
-to 8 registers. The
-ring slave's cells are held in a strip 80 um wide along the west edge, beside
-the ring pins, so that its 340 registers and their tree stay within about
-1.1 mm of the ring pins. Left free, placement spread them up to 1.4 mm east
-towards the bridge.
+to 8 registers. The ring slave's cells are held in a strip 80 um wide along
+the west edge, beside the ring pins, so that 338 of the 340 ``clk_ring``
+registers and their tree stay within about 1.1 mm of the ring pins. The other
+two are the ring's reset synchronizer, which is placed beside the
+``rst_ring_n`` pin just south of the strip, so every ``clk_ring`` register is
+in the west end column. Left free, placement spread the ring slave's
+registers up to 1.4 mm east towards the bridge.
 
 The tree stage must meet these figures on its own, on placement parasitics,
 so that the fix stage has no clock pin to buffer after routing:
@@ -1265,32 +1273,44 @@ the tree.
 Clock trees as built
 ~~~~~~~~~~~~~~~~~~~~
 
-The tree stage of run 015 built the ``clk_cell`` register tree 9 to 10
-buffers deep from its root. The 76 clock gates hang on a tree of their own, 5
-buffers deep, and each gate drives a subtree of 2 to 4 buffers, which 70
-delay buffers balance against the free branches. The ``clk_ring`` tree is 3
-to 4 buffers deep. The final netlist holds these clock buffers:
+The tree stage of run 021 built the ``clk_cell`` register tree 9 to 10
+buffers deep from its root. The 80 clock gates (the 76 of the RTL and the
+write queue's four copies) hang on a tree of their own, 5 to 6 buffers deep,
+and each gate drives a subtree of 2 to 3 buffers, which 67 delay buffers
+balance against the free branches. The ``clk_ring`` tree is 3 buffers deep,
+and its mean wire length to a sink is 573 um (1,879 um in run 015). After the
+builder, the stage gave 752 leaf drivers ``sg13g2_buf_4``, added 81 leaf
+buffers for far registers and 34 clones for the fanout limit, and made 21
+drivers one size stronger. The fix stage buffered no clock pin. The final
+netlist holds these clock buffers:
 
-.. list-table:: Clock buffers, run 015
+.. list-table:: Clock buffers, run 021
    :header-rows: 1
 
    * - tree
      - buffers
-   * - ``clk_cell``, tree and clones
-     - 2,025 (1,885 ``sg13g2_buf_16``, 140 ``sg13g2_buf_4``), 25 of them
-       clones for the fanout limit
+   * - ``clk_cell``, tree, clones and leaf buffers
+     - 1,925 (1,368 ``sg13g2_buf_4``, 535 ``sg13g2_buf_8``, 22
+       ``sg13g2_buf_16``), 34 of them clones for the fanout limit and 81
+       leaf buffers for far registers
    * - ``clk_cell``, balancing
-     - 70 ``sg13g2_buf_16``
+     - 67 ``sg13g2_buf_8``
    * - ``clk_cell``, SRAM branches
-     - 4 ``sg13g2_buf_8``, one a channel
+     - 4 ``sg13g2_buf_16``, one a channel
    * - ``clk_ring``
-     - 78 ``sg13g2_buf_16``
+     - 52 (42 ``sg13g2_buf_4``, 10 ``sg13g2_buf_8``)
+
+No clock buffer drives more than 8 loads. Of the 22 ``sg13g2_buf_16``, 19
+are drivers made stronger and 3 sit on the ``clk_cell`` port net ahead of the
+tree, where the placement stage's repair buffered it as a long wire. A leaf
+driver of the free tree clocks 6.0 registers on average, and one below a
+clock gate 4.8.
 
 The insertion delays below are measured on the extracted final layout with
 propagated clocks and without the OCV derates. Port registers are those that
 capture a timed input or launch a timed output.
 
-.. list-table:: Insertion delay in ns, run 015
+.. list-table:: Insertion delay in ns, run 021
    :header-rows: 1
 
    * - sinks
@@ -1305,66 +1325,72 @@ capture a timed input or launch a timed output.
      - fast mean
    * - ``clk_cell`` registers
      - 7,896
-     - 3.097
-     - 4.602
-     - 1.505
-     - 3.388
-     - 1.382
-     - 2.250
-     - 0.868
-     - 1.540
+     - 3.338
+     - 4.691
+     - 1.353
+     - 3.820
+     - 1.378
+     - 1.931
+     - 0.553
+     - 1.581
    * - ``clk_cell`` port registers
      - 246
-     - 3.108
-     - 3.471
-     - 0.364
-     - 3.283
-     - 1.385
-     - 1.575
-     - 0.190
-     - 1.474
+     - 3.541
+     - 4.095
+     - 0.554
+     - 3.685
+     - 1.451
+     - 1.692
+     - 0.241
+     - 1.509
    * - ``clk_cell`` SRAM clock pins
      - 8
-     - 2.409
-     - 2.633
-     - 0.224
-     - 2.517
-     - 1.120
-     - 1.213
-     - 0.093
-     - 1.178
+     - 2.602
+     - 3.174
+     - 0.572
+     - 2.919
+     - 1.129
+     - 1.317
+     - 0.188
+     - 1.248
    * - ``clk_ring`` registers
      - 340
-     - 0.771
-     - 1.003
-     - 0.232
-     - 0.918
-     - 0.323
-     - 0.438
-     - 0.115
-     - 0.392
+     - 0.690
+     - 0.745
+     - 0.055
+     - 0.712
+     - 0.272
+     - 0.295
+     - 0.023
+     - 0.281
 
-The SRAM clock pins lead the mean register arrival by 0.871 ns at the slow
-corner (0.755 to 0.979 ns over the eight pins) and by 0.362 ns at the fast
-corner (0.327 to 0.420 ns). That is close to the planned 0.8 and 0.35 ns.
-The tree stage picks each branch's tap on estimated parasitics, and there
-channel 3 got only 0.458 ns against the target of 0.8 ns. On the extracted
-layout every pin has at least 0.755 ns.
+The SRAM clock pins lead the mean register arrival by 0.902 ns at the slow
+corner (0.647 to 1.219 ns over the eight pins) and by 0.333 ns at the fast
+corner (0.264 to 0.452 ns), against the planned 0.8 and 0.35 ns. The tree
+stage picks each branch's tap on estimated parasitics, where the leads were
+0.798 to 0.957 ns. On the extracted layout channel 1 (banks 2 and 3) gets
+only 0.647 ns and channel 3 (banks 6 and 7) 1.219 ns.
 
-The build differs from the plan in two ways. First, the spread over the
-``clk_cell`` registers is wide (1.505 ns at slow) because of the write queue.
-Each of its four words has 32 cell bits in the north-west corner beside the
-write data registers and 22 tag bits south of bank 1 beside the pointers,
-1.4 mm away. The tree builder clusters no gated net this small and clones no
-gate across this gap, so it moved each gate into bank 0 and built an H-tree
-with long unbuffered leaf nets, which the fix stage then buffered pin by pin
-(run 018). All 44 registers later than 4.0 ns at slow are write queue flops,
-word 1 the latest at 4.602 ns. Without them the spread would be under
-0.91 ns. A gate copy for each group, placed before the trees are built,
-brings the queue to the mean arrival at the tree stage (run 018). It is
-proposed for the next base and not in this one. Second, the ``clk_ring`` tree is not confined to the
-west end. The ring slave's flops reach x = 1,384 um, and the tree's mean wire
-length to a sink is 1,879 um.
+The tree stage met the transition target (at most 0.129 ns at slow, on bank
+0's ``A_CLK``, and no clock pin above 0.150 ns) and the fanout limit, but it
+missed the spread target. On placement parasitics the ``clk_cell`` registers
+spread from 3.947 to 5.177 ns at slow, which is 1.23 ns against the target of
+1.0 ns, and on the extracted layout they spread 1.353 ns (1.505 ns in run
+015). Both are misses. The write queue, whose words were the latest in run 015
+at up to 4.602 ns, now arrives between 3.445 and 3.960 ns, since its gates
+have copies. The late end is now the map entries. Every one of the 601
+registers later than 4.4 ns at slow belongs to a map entry, most of them to
+the shadow copies of entries 0, 4, 6, 7, 9 and 11, and without the map entries
+the spread on the extracted layout would be 0.757 ns. The latest of them also
+miss the insertion target of about 4.5 ns (5.177 ns at the tree stage, 4.691
+ns on the extracted layout), while the port registers, which set the output
+budget, arrive by 4.095 ns.
+
+The ``clk_ring`` tree now stays in the west end. Of its 340 registers, 338
+are the ring slave's and 2 form the ring's reset synchronizer beside the
+``rst_ring_n`` pin. In the final layout 337 of the ring slave's registers are
+in the strip, and one (``hold_addr[6]``) sits in the row just south of it,
+still in the west end column.
 
 Timing budgets
 --------------
