@@ -17,6 +17,12 @@ both, and both final DEFs equal run 015's. Both also passed their
 ``--release`` runs (run 017). The figures below come from run 015 and hold
 for run 017, whose sign-off figures are the same.
 
+These notes describe release 1.0 (commit c49f5fb). The base built for
+release 1.1 (run 021) is not signed off, so its hand-off views are not yet
+described here. Note that its die is one site (0.48 um) wider than release
+1.0's, at the outline fixed at RTL freeze, which moves the east edge and
+every SRAM's grid.
+
 The ECO keeps the outline, pins, grid and clock tree, so most figures below
 hold for both, and each one names the run that gave it.
 ``make integration-report`` prints every figure of these notes that comes

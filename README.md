@@ -16,6 +16,61 @@ with their read registers in the channels between the pairs, and the logic
 sits in the band below. The pins are drawn as ticks on their edges
 (`make doc-picture`).
 
+## Release 1.1 (in progress, not signed off)
+
+Release 1.1 is the next base: the same frozen RTL with a clock network that
+costs much less power, built the way the next stepping's database would be.
+Its base was built from a clean checkout in run 021 (commit 9e000b1, whose
+flow is the one at the head of this branch) and got SIGNOFF FAIL on one real
+check: one port register of 260 lies 0.662 ns from the mean clock arrival
+at the slow corner, where the limit is 0.5 ns (`signoff/pending`). Release
+1.1 is therefore not declared, and release 1.0 stays the signed-off release.
+
+What changed from 1.0, and why:
+- The clock trees are sized from their loads (`sg13g2_buf_8` tree levels,
+  `sg13g2_buf_4` leaves) instead of `sg13g2_buf_16` everywhere, following the
+  power breakdown of run 019 and the tree-stage tries of run 020. The tree
+  stage now meets the clock-pin transition on its own, and the fix stage
+  buffered no clock pin.
+- Each clock gate whose registers lie in groups far apart gets a copy for
+  each group (the write queue's four words, run 018).
+- The ring slave's cells sit in a strip along the west edge beside the ring
+  pins, so the `clk_ring` tree stays there (0.033 ns of skew at its port
+  registers at slow, 0.139 ns in release 1.0).
+- The floorplan stage pins the outline fixed at RTL freeze, and the
+  floorplan check fails on any other. Placement runs at a target density of
+  0.60, since 0.55 diverged on that outline (run 021, first start).
+- The views stage writes its models in a fixed order, and the views check
+  reads each hand-off SDC alone and holds it to sign-off's port slack.
+- The IR feed points are renewed from run 021 (815 VDD and 815 VSS), and the
+  committed views come from run 021's databases.
+- The sign-off configurations carry the release's power goals (35.0 mW at
+  84 MHz, 36.5 mW after the ECO).
+
+| figure | release 1.0 (run 017) | run 021 |
+|---|---|---|
+| power at the workload, 84 MHz | 40.0 mW | 31.6 mW (goal 35.0) |
+| of which the clock network | 17.26 mW | 9.12 mW |
+| power after the 87.5 MHz ECO | 41.6 mW | ECO_POWER |
+| clock buffers, `clk_cell` | 1,957 `sg13g2_buf_16`, 140 `sg13g2_buf_4` from the fix stage, 4 `sg13g2_buf_8` | 1,368 `sg13g2_buf_4`, 602 `sg13g2_buf_8`, 26 `sg13g2_buf_16`, none from the fix stage |
+| clock buffers, `clk_ring` | 78 `sg13g2_buf_16` | 42 `sg13g2_buf_4`, 10 `sg13g2_buf_8` |
+| balancing and hold buffers | 70 and 1,654 | 67 and 1,704 |
+| insertion spread, `clk_cell`, slow | 1.505 ns | 1.353 ns |
+| worst clock-pin transition, typical | 113.2 ps | 84.6 ps |
+| furthest port register from the mean, slow | 0.281 ns | 0.662 ns (limit 0.5) |
+| setup, func, slow / fast | +0.098 / +4.297 ns | +0.174 / +4.431 ns |
+| hold, func, slow / fast | +0.143 / +0.022 ns | +0.057 / +0.020 ns |
+| ECO at 87.5 MHz, setup slow / hold fast | +0.059 / +0.022 ns | ECO_SLACK |
+| ECO cells touched | 11 of 1,742 | 8 of 1,737 (1 added, 7 resized) |
+| placed cells, utilization | 58,073, 56.4% | 57,905, 55.8% |
+| die | 9,074,308 um2 | 9,075,035 um2 (the outline at RTL freeze) |
+| IR drop, worst rail | 0.061% | ECO_IR |
+
+Records: `runs/019_power_breakdown.rst`, `runs/020_tree_design.rst`,
+`runs/021_new_base.rst`, `runs/022_gate_balance.rst`. The specification's floorplan, grid and clock
+sections describe run 021's build. The integration notes still describe
+release 1.0.
+
 ## Release 1.0
 
 Release 1.0 is commit c49f5fb. A clean checkout of it passed `make signoff`
@@ -53,7 +108,8 @@ provide. The known limits are listed below.
 
 ## Targets and measured results
 
-Both databases are signed off. The figures come from run 017, a clean
+These are the figures of release 1.0, whose two databases are signed off;
+release 1.1's are in its section above. The figures come from run 017, a clean
 `make signoff` at commit c49f5fb (`runs/017_clean_signoff.rst`), which
 rebuilt the layouts of run 015 exactly; `runs/signoff.csv` holds the figures
 that sign-off recorded in run 015, and run 017's record check found each of
@@ -126,13 +182,42 @@ Closed:
   (run 011).
 - The ECO touch count and sign-off's frozen check agree: the 4 cells that
   sign-off counts as moved are 4 of the 8 resized ones.
+- The views stage writes every timing model in a fixed order, so a clean
+  rebuild can no longer fail `rebuilt` on the order of two timing groups,
+  and the committed models of release 1.0 were renewed in that order (see
+  Release 1.0).
+- Run 019 broke release 1.0's power down by group, and the clock structure
+  was redesigned from its loads, written into the specification and reviewed
+  (CR1 to CR7 in the design review).
+- The hand-off SDC of each mode and database is read alone in the views
+  check and held to sign-off's port slack, seen to fail on an SDC whose
+  budgets count from the ideal clock.
+- The outline is pinned in the floorplan stage, the ring slave is held in
+  the west end, and the write queue's gates are copied per register group,
+  all in the base of run 021.
+- The input stall after a lone 32K symbol stands in `signoff/pending` as the
+  project's own row.
 
 Open:
-- The write queue's clock branch. Its cause is found (run 018) and a fix at
-  the tree stage is proposed, but it changes the base's clock tree, so it
-  waits for the next base and its sign-off.
-- The outline that the floorplan stage derives from each netlist (see the
-  known limits), to be pinned in the floorplan stage with the next base.
+- Release 1.1's base misses sign-off's port skew limit on one register
+  (0.662 ns against 0.5 at slow, `signoff/pending`). The map entries' gated
+  registers arrive 0.4 to 0.6 ns after the free ones, because the tree
+  builder balances the clock gates' pins rather than their registers. The
+  fix is a balancing step at the tree stage. One such step, tried at the
+  tree stage and global route, brought the furthest port register from
+  +0.594 to +0.375 ns at the tree stage (`runs/022_gate_balance.rst`, with
+  its patch); it needs another base and its sign-off.
+- After that: both databases' sign-off on the new base, one clean
+  `make signoff` at the release commit, both `--release` runs, the kit's
+  extra DRC decks on the 1.1 GDS, the integration notes for 1.1, and the
+  Release 1.1 declaration.
+- The clock structure's target of 1.0 ns of insertion spread at slow is
+  missed (1.23 ns at the tree stage, 1.353 ns extracted, run 021); without
+  the map entries it is 0.76 ns.
+- The gated nets are not clustered into leaves. The builder's H-trees keep
+  them, with each end driving about 5 registers from a `sg13g2_buf_4`;
+  clustering them before the builder ran made it add 161 balancing buffers
+  (run 020).
 
 Known limits and weaknesses:
 - A 32K subframe that ends on a lone symbol stalls the input while that
@@ -141,22 +226,15 @@ Known limits and weaknesses:
 - The workload's output figure lies under 2.0 because its last-but-one
   symbol is read at one cell a cycle beside the lone symbol's writes, not
   because the block can sustain more than one cell every two cycles.
-- The write queue's clock branch is poor. Each word's 54 registers sit in
-  two groups 1.4 mm apart (32 cell bits beside the write data registers in
-  the north-west corner, 22 tag bits south of bank 1). The tree builder
-  clusters no gated net this small and clones no gate across this gap, so
-  it moved each gate into bank 0 and built an H-tree with no leaf buffers
-  (run 018). The fix stage buffered 140 register clock pins, 136 of them in
-  the queue, and those registers see up to 4.602 ns of insertion delay at
-  slow against a mean of 3.388 ns (the specification's clock section). Every
-  limit holds. A gate copy for each register group, placed before the trees
-  are built, brought the queue to the mean arrival and cleared its slow clock
-  pins at the tree stage and at global route
-  (`runs/018_write_queue_tree.patch`, not applied in this release).
-- The floorplan stage sizes the core from the synthesized netlist, so the
-  RTL change after freeze made the outline one site (0.48 um) narrower than
-  at freeze and moved the SRAMs' grids with it (805 VDD and 808 VSS feed
-  points instead of 815). The outline is not pinned in the flow.
+- In release 1.0 the write queue's clock branch is poor: an H-tree with no
+  leaf buffers across two register groups 1.4 mm apart, whose 136 clock
+  pins the fix stage buffered, up to 4.602 ns of insertion at slow against a
+  mean of 3.388 ns (run 018). The base of run 021 copies each word's gate
+  per group and needs no such buffer.
+- Release 1.0's outline is one site narrower than the one fixed at RTL
+  freeze, because its floorplan stage sized the core from the netlist (805
+  VDD and 808 VSS feed points instead of 815). The base of run 021 pins the
+  outline.
 - A profile change right after a subframe of one lone symbol needs the
   source to wait for the ring writes, because that subframe's commit point
   comes after its last cell. The sustained workload therefore ends on its
