@@ -172,3 +172,15 @@ machine with several sign-off runs, and this one with a single flow run.
 Every deck of the kit has now passed on the release layout with no marker.
 The SRAMs are black boxes to the decks (the kit's own layout), and density
 rules are not checked, since the block has no metal fill.
+
+Fifth start, on run 021's ECO GDS, stopped
+------------------------------------------
+
+The configuration was started at 22:22 on the GDS of an ECO round made on a
+copy of run 021's base database (its final DEF equals the one that run
+021's own ECO made), with ``-j 3``, beside run 021's sign-off and two
+record runs. It was stopped at 23:14 to give the record runs the cores,
+because run 021's base is not signed off and its GDS will not be released.
+By then two decks had finished with no marker (their reports hold no item)
+and the others, LU.c among them, had not. This start has no verdict, and
+the release 1.1 GDS has not had the extra decks.

@@ -228,3 +228,25 @@ recorded sign-off run, as ``signoff run --record`` wrote them.
      -
      -
      - clock power about 9.4 mW against 17.4 mW by the same estimate; 0 to 5 clock pins above 0.15 ns at slow (``runs/020_tree_design.rst``)
+   * - 021
+     - 4c43490 (first start), 9e000b1
+     - clean ``make signoff``: first start stopped in detailed routing after
+       a diverged placement; second start through both sign-offs
+     - +0.174 (ECO +0.139)
+     - 0
+     - +0.020 (ECO +0.020)
+     - 0
+     - 0 (main decks)
+     - 55.8% utilization
+     - base SIGNOFF FAIL on the port skew at slow (0.662 ns, limit 0.5) besides the stale views and records; 31.6 mW, clock 9.12 mW (``runs/021_new_base.rst``)
+   * - 022
+     - 8e73b8b with the step uncommitted
+     - tree stage and global route on run 021's placement with balancing
+       buffers taken off late gates' paths
+     - +0.015 at global route
+     - 0
+     - +0.080 at global route
+     - 0
+     -
+     -
+     - furthest port register +0.375 ns at the tree stage (+0.594 in run 021); patch proposed (``runs/022_gate_balance.rst``)

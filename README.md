@@ -20,11 +20,16 @@ sits in the band below. The pins are drawn as ticks on their edges
 
 Release 1.1 is the next base: the same frozen RTL with a clock network that
 costs much less power, built the way the next stepping's database would be.
-Its base was built from a clean checkout in run 021 (commit 9e000b1, whose
-flow is the one at the head of this branch) and got SIGNOFF FAIL on one real
-check: one port register of 260 lies 0.662 ns from the mean clock arrival
-at the slow corner, where the limit is 0.5 ns (`signoff/pending`). Release
-1.1 is therefore not declared, and release 1.0 stays the signed-off release.
+Its base and its 87.5 MHz ECO were built from a clean checkout in run 021
+(commit 9e000b1, whose flow is the one at the head of this branch), with
+`make signoff` at 8 threads in 3 h 41 min beside other runs. It ended
+`14 passed, 3 failed`. Two of the failures were expected, since that
+checkout still held release 1.0's views, feed points and recorded figures,
+which were renewed from the run afterwards. The third is real: in both
+databases one port register of 260 lies 0.662 ns from the mean clock
+arrival at the slow corner, where the limit is 0.5 ns (`signoff/pending`).
+Release 1.1 is therefore not declared, and release 1.0 stays the signed-off
+release.
 
 What changed from 1.0, and why:
 - The clock trees are sized from their loads (`sg13g2_buf_8` tree levels,
@@ -51,7 +56,7 @@ What changed from 1.0, and why:
 |---|---|---|
 | power at the workload, 84 MHz | 40.0 mW | 31.6 mW (goal 35.0) |
 | of which the clock network | 17.26 mW | 9.12 mW |
-| power after the 87.5 MHz ECO | 41.6 mW | ECO_POWER |
+| power after the 87.5 MHz ECO | 41.6 mW | 32.9 mW, clock 9.49 mW (goal 36.5) |
 | clock buffers, `clk_cell` | 1,957 `sg13g2_buf_16`, 140 `sg13g2_buf_4` from the fix stage, 4 `sg13g2_buf_8` | 1,368 `sg13g2_buf_4`, 602 `sg13g2_buf_8`, 26 `sg13g2_buf_16`, none from the fix stage |
 | clock buffers, `clk_ring` | 78 `sg13g2_buf_16` | 42 `sg13g2_buf_4`, 10 `sg13g2_buf_8` |
 | balancing and hold buffers | 70 and 1,654 | 67 and 1,704 |
@@ -60,11 +65,11 @@ What changed from 1.0, and why:
 | furthest port register from the mean, slow | 0.281 ns | 0.662 ns (limit 0.5) |
 | setup, func, slow / fast | +0.098 / +4.297 ns | +0.174 / +4.431 ns |
 | hold, func, slow / fast | +0.143 / +0.022 ns | +0.057 / +0.020 ns |
-| ECO at 87.5 MHz, setup slow / hold fast | +0.059 / +0.022 ns | ECO_SLACK |
+| ECO at 87.5 MHz, setup slow / fast, hold slow / fast | +0.059 / +4.036, +0.143 / +0.022 ns | +0.139 / +4.169, +0.057 / +0.020 ns; the same port skew miss, since the ECO keeps the tree |
 | ECO cells touched | 11 of 1,742 | 8 of 1,737 (1 added, 7 resized) |
 | placed cells, utilization | 58,073, 56.4% | 57,905, 55.8% |
 | die | 9,074,308 um2 | 9,075,035 um2 (the outline at RTL freeze) |
-| IR drop, worst rail | 0.061% | ECO_IR |
+| IR drop, worst rail | 0.061% (0.74 mV) | 0.050% (0.61 mV), also at the renewed 815 and 815 feed points |
 
 Records: `runs/019_power_breakdown.rst`, `runs/020_tree_design.rst`,
 `runs/021_new_base.rst`, `runs/022_gate_balance.rst`. The specification's floorplan, grid and clock
