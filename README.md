@@ -291,7 +291,7 @@ committed.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan check and its seen-to-fail run, and the four-state reset check on the synthesized netlist and its seen-to-fail run; ends with `N passed, N failed` |
-| `make signoff` | rebuilds every stage that is out of date up to the GDS and the hand-off views, then runs `signoff run` and the project's own checks (targets, TopMetal2, scan shift, four-state reset, the view check, each with its seen-to-fail run), then the ECO, its hand-off views and their check, its `signoff run` and its touch count with its seen-to-fail run; ends with `N passed, N failed`. From a clean checkout it takes about 2 h 55 min at 8 threads with the machine to itself (run 017: 1 h 50 min of flow and views, then sign-off, own checks and the ECO) |
+| `make signoff` | rebuilds every stage that is out of date up to the GDS and the hand-off views, then runs `signoff run` and the project's own checks (targets, TopMetal2, scan shift, four-state reset, the view check, each with its seen-to-fail run), then the ECO, its hand-off views and their check, its `signoff run` and its touch count with its seen-to-fail run; ends with `N passed, N failed`. From a clean checkout it took 2 h 55 min at 8 threads with the machine to itself in run 017 (1 h 50 min of flow and views), and 3 h 41 min in run 021 beside other runs (2 h 17 min of flow to the final stage, the fix stage alone 63 min) |
 | `make synth floorplan pdn place cts grt route fix pins final` | one flow stage each, rerun only when the content of its inputs changes |
 | `make views` | LEF abstract, netlist, SPEF, Liberty models at the slow and fast corners, SDC for each mode and corner with the port budgets as numbers, GDS and a manifest in `build/handoff/` |
 | `make check-views`, `make check-eco-views` | reads each view set back in fresh sessions and holds the models' port timing to the block's own; `make check-views-fails` shows it failing on spoiled views |
