@@ -1150,6 +1150,10 @@ the slow ones: 2.8 fF at a register's ``CLK``,
      - ``sg13g2_buf_8``
      - the next buffer
      - about 0.05 ns
+   * - SRAM branch, one a channel
+     - ``sg13g2_buf_16``
+     - two A_CLK pins and about 525 um of wire
+     - 0.129 ns at worst in run 021 (0.17 ns with ``sg13g2_buf_8``, run 020)
 
 A ``sg13g2_buf_4`` gives about 1.4 ps of transition per fF at the slow corner
 and a ``sg13g2_buf_8`` about 0.7 ps. So a leaf of eight registers needs no
@@ -1173,9 +1177,10 @@ through its ``SCE`` pin on ``scan_en``.
 The tree builder clusters no gated net of 200 sinks or fewer, so below each
 gate it builds an H-tree whose ends each drive a few registers. The map
 entries spread each copy's 90 registers over up to 1.3 mm of the band, so an
-end drives 5 or 6 registers on average. These nets switch only while their
-gate is enabled (a map entry's copies once a subframe at most, a FIFO word
-once in eight writes to its pipe), and together they draw about 0.3 mW.
+end drives about 5 registers on average (4.8 in run 021). These nets switch
+only while their gate is enabled (a map entry's copies once a subframe at
+most, a FIFO word once in eight writes to its pipe), and their leaf drivers
+together drew 0.15 mW in run 021.
 
 ``clk_ring`` has a tree of its own in the west end, built the same way: a
 ``sg13g2_buf_8`` root, ``sg13g2_buf_8`` tree levels with a buffer every
