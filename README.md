@@ -126,7 +126,7 @@ its figures within 2% of them (most equal).
 | setup and hold, both modes, slow and fast | not negative | func: setup +0.098 / +4.297 ns, hold +0.143 / +0.022 ns; shift: setup +10.820 / +15.916 ns, hold +0.143 / +0.022 ns (slow / fast) | worst slack of each mode and corner | `signoff` slack, 017 |
 | clk_ring period | 40 ns (25 MHz) | func: setup +8.868 / +10.812 ns, hold +0.391 / +0.100 ns; shift: setup +10.820 / +15.916 ns, hold +0.391 / +0.100 ns (slow / fast); at 87.5 MHz func setup +8.392 / +10.336 ns | worst slack of the endpoints that clk_ring captures | `make clock-slack`, 017 |
 | clk_cell period, after ECO | 11.428 ns (87.5 MHz) | met: setup +0.059 ns (slow), hold +0.022 ns (fast); func setup +4.036 ns at fast; shift as at 84 MHz | as the base, with the ECO's constraints | `signoff` slack, 017 ECO |
-| input rate, sustained workload | at most 2.0 cycles a cell | 2.000; in_valid never low, no input stall | cycles from the first to the last input transfer over transfers less one, with the ring accesses running beside the cells | bench `workload`, 017 |
+| input rate, sustained workload | at most 2.0 cycles a cell | 2.000; in_valid never low, no input stall. The rate holds through every subframe boundary except after a 32K subframe that ends on a lone symbol, where the input stalls 15,536 cycles for 27,000 cells (`early_close_32k`, listed in `signoff/pending`) | cycles from the first to the last input transfer over transfers less one, with the ring accesses running beside the cells | bench `workload`, 017 |
 | output rate, sustained workload | at most 2.0 cycles a cell | 1.9752 | cycles from the first departure to the last cell before the last symbol over departures less one; a cell departs when its last copy is taken | bench `workload`, 017 |
 | read issue to pipe port | at most 5 cycles | 4 on every path | cycles through the final netlist, and an RTL assertion in every bench run | `make check-targets`, bench, 017 |
 | cells | 62,000 planned ceiling (estimate 31,000) | 38,153 logic cells; 48,766 with ABC's buffers at synthesis; 58,073 placed without fill | cell counts | `signoff` size and placement, 017 |
