@@ -262,7 +262,9 @@ databases (commits 8e73b8b and 8541a51), and ``signoff run --record`` was run
 on its base database from a checkout of 8e73b8b, which gave the same figures
 as the run's own sign-off (the same slacks, 31.618 mW, and 0.050% of IR
 drop at the renewed 815 and 815 feed points). Its only failure was the port
-skew item. The ECO's record run was started after it.
+skew item. The same was then done for the ECO's database, whose record run
+also failed only on the port skew item and gave the ECO's sign-off figures
+again (32.9 mW, +0.139 ns of setup at slow).
 
 Checks of this run's new rules
 ------------------------------
