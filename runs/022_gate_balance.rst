@@ -2,7 +2,7 @@ Run 022: balancing buffers taken off the gate tree, judged at the tree stage
 ============================================================================
 
 Run 021's base missed sign-off's port skew limit on one register (0.662 ns
-against 0.5 ns at slow), a scan port register behind map entry 0's active
+against 0.5 ns at slow), a port register behind map entry 0's active
 copy. Run 021's record traces it to the tree builder, which balances each
 clock gate's own pin against the registers and leaves the registers behind
 the gates late, the map entries' by up to 0.6 ns. This run tried a step for
