@@ -332,25 +332,151 @@ estimate_parasitics -placement
 # such driver is made one size stronger until every register clock pin is
 # within the tree stage's transition target at the slow corner, which leaves
 # room for the routed wires.
-set stronger {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
-for {set pass 0} {$pass < 3} {incr pass} {
-    set drivers {}
-    foreach pin [all_registers -edge_triggered -clock_pins] {
-        if {[get_property $pin slew_max] <= $clock_pin_target} continue
-        set net [[sta::sta_to_db_pin $pin] getNet]
+proc strengthen_clock_drivers {target} {
+    set stronger {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set drivers {}
+        foreach pin [all_registers -edge_triggered -clock_pins] {
+            if {[get_property $pin slew_max] <= $target} continue
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal] && [dict exists $stronger [[[$iterm getInst] getMaster] getName]]} {
+                    dict set drivers [$iterm getInst] 1
+                }
+            }
+        }
+        if {![dict size $drivers]} break
+        foreach inst [dict keys $drivers] {
+            $inst swapMaster [[ord::get_db] findMaster [dict get $stronger [[$inst getMaster] getName]]]
+        }
+        puts "clock drivers made stronger: [dict size $drivers]"
+        estimate_parasitics -placement
+    }
+}
+strengthen_clock_drivers $clock_pin_target
+
+# Gated registers against the free ones
+# The tree builder balances each clock gate's own clock pin against the
+# registers and puts its balancing buffers on the gate tree, so the
+# registers behind a gate arrive later by the gate and its subtree: the map
+# entries' by up to 0.6 ns at slow in run 021. A balancing buffer whose
+# loads reach only gates, and whose gates are all later than the free
+# registers by more than the buffer's delay, is taken out of the tree.
+proc gate_of {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {[string match sg13g2_slgcp* [[$driver getMaster] getName]]} {
+            return $driver
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+proc gates_below {net} {
+    set gates {}
+    set free 0
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] && [dict exists $stronger [[[$iterm getInst] getMaster] getName]]} {
-                dict set drivers [$iterm getInst] 1
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_slgcp* $master]} {
+                dict set gates $inst 1
+            } elseif {[string match sg13g2_buf_* $master]} {
+                lappend pending [[$inst findITerm X] getNet]
+            } else {
+                set free 1
             }
         }
     }
-    if {![dict size $drivers]} break
-    foreach inst [dict keys $drivers] {
-        $inst swapMaster [[ord::get_db] findMaster [dict get $stronger [[$inst getMaster] getName]]]
+    return [list $free [dict keys $gates]]
+}
+
+proc slow_arrival {pin_name} {
+    sta::worst_slack_cmd max
+    set pin [get_pins $pin_name]
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    return [expr {[dict get $arrival clk_cell slow] * 1e9}]
+}
+
+proc balance_gated_registers {tolerance} {
+    set block [ord::get_db_block]
+    sta::worst_slack_cmd max
+    lassign [::clock_arrival::measure clk_cell] name pins means
+    set free_sum 0.0
+    set free_count 0
+    set sums {}
+    dict for {pin corners} $pins {
+        set arrival [expr {[dict get $corners slow] * 1e9}]
+        set gate [gate_of [sta::sta_to_db_pin $pin]]
+        if {$gate eq ""} {
+            set free_sum [expr {$free_sum + $arrival}]
+            incr free_count
+        } else {
+            dict lappend sums $gate $arrival
+        }
     }
-    puts "clock drivers made stronger: [dict size $drivers]"
+    set free_mean [expr {$free_sum / $free_count}]
+    set lateness {}
+    dict for {gate arrivals} $sums {
+        dict set lateness $gate [expr {[tcl::mathfunc::max {*}$arrivals] - $free_mean}]
+    }
+
+    set candidates {}
+    foreach inst [$block getInsts] {
+        if {![string match delaybuf_* [$inst getName]]} continue
+        lassign [gates_below [[$inst findITerm X] getNet]] free gates
+        if {$free || ![llength $gates]} continue
+        set delay [expr {[slow_arrival [plain_name $inst]/X] - [slow_arrival [plain_name $inst]/A]}]
+        lappend candidates [list $inst $delay $gates]
+    }
+    set removed 0
+    set saved 0.0
+    foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+        lassign $candidate inst delay gates
+        set late [tcl::mathfunc::min {*}[lmap gate $gates {expr {[dict exists $lateness $gate] ? [dict get $lateness $gate] : 0.0}}]]
+        if {$late - $delay < $tolerance} continue
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm X] getNet]
+        set loads [lsearch -all -inline -not -exact [$output getITerms] [$inst findITerm X]]
+        if {[llength [$input getITerms]] - 2 + [llength $loads] > 8} continue
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $input
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        foreach gate $gates {
+            if {[dict exists $lateness $gate]} {
+                dict set lateness $gate [expr {[dict get $lateness $gate] - $delay}]
+            }
+        }
+        incr removed
+        set saved [expr {$saved + $delay}]
+    }
+    set worst [tcl::mathfunc::max {*}[dict values $lateness]]
+    puts [format "balancing buffers taken off late gates: %d (%.3f ns in all); latest gate now %.3f ns after the free registers' mean of %.3f ns" \
+        $removed $saved $worst $free_mean]
     estimate_parasitics -placement
 }
+balance_gated_registers $clock_gate_tolerance
 
 # Nets of the clk_cell tree ahead of any clock gate, with their drivers
 proc clock_tree_nets {root} {
@@ -388,6 +514,193 @@ proc flop_mean_arrival {} {
     lassign [::clock_arrival::measure clk_cell] name pins means
     return [dict map {corner seconds} $means {expr {$seconds * 1e9}}]
 }
+
+# Registers on port paths near the mean arrival
+# Sign-off holds the registers on port paths to 500 ps of the mean clock
+# arrival at every corner. The leaves at the ends of the longest branches
+# miss that by themselves: in run 022's tree the input registers in the
+# north-west corner arrived 0.37 ns after the mean at slow, on leaves that
+# hang 1.1 mm from their branch node. Each leaf driver whose port registers
+# lie further from the mean than the port tolerance is tried on other nodes
+# of its own tree (the free tree, or the subtree of its clock gate) within
+# reach, and one size stronger, and keeps the trial that brings its port
+# registers nearest the mean without taking any other port register beyond
+# the tolerance. A node takes at most 8 loads. The later steps of the stage
+# move the registers by a few tens of picoseconds more, so the tolerance is
+# below sign-off's limit by more than that.
+proc port_register_cells {} {
+    set cells {}
+    foreach end [find_timing_paths -path_delay max -from [get_ports {in_* pipe*_ready ring_in_* scan_in*}] \
+            -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 1e30] {
+        dict set cells [get_full_name [[get_property $end endpoint] instance]] 1
+    }
+    foreach end [find_timing_paths -path_delay max -to [all_outputs] \
+            -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 1e30] {
+        dict set cells [get_full_name [[get_property $end startpoint] instance]] 1
+    }
+    return $cells
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc input_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Slow-corner offset from a mean arrival, in ns, of each pin in a list
+proc port_offsets {pins mean} {
+    sta::worst_slack_cmd max
+    return [lmap pin $pins {
+        expr {[dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk_cell slow] * 1e9 - $mean}
+    }]
+}
+
+proc worst_offset {offsets} {
+    if {![llength $offsets]} {
+        return 0.0
+    }
+    return [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
+}
+
+# Worst offsets of a leaf's own port registers and of all the others
+proc leaf_score {leaf_pins other_pins mean} {
+    return [list [worst_offset [port_offsets $leaf_pins $mean]] [worst_offset [port_offsets $other_pins $mean]]]
+}
+
+proc balance_port_leaves {tolerance reach trials wire_delay} {
+    set block [ord::get_db_block]
+    set root [[$block findBTerm clk_cell] getNet]
+    set port_cells [port_register_cells]
+    lassign [::clock_arrival::measure clk_cell] name pins means
+
+    # Port register pins grouped by their leaf driver
+    set leaves {}
+    set all_pins {}
+    dict for {pin corners} $pins {
+        if {![dict exists $port_cells [get_full_name [$pin instance]]]} continue
+        lappend all_pins $pin
+        set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+        if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+        dict lappend leaves [$driver getInst] $pin
+    }
+    set stronger {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+
+    # Furthest leaves first
+    set mean [expr {[dict get $means slow] * 1e9}]
+    set order {}
+    foreach leaf [dict keys $leaves] {
+        lappend order [list [worst_offset [port_offsets [dict get $leaves $leaf] $mean]] $leaf]
+    }
+    set moved 0
+    set resized 0
+    set checked 0
+    foreach entry [lsort -real -decreasing -index 0 $order] {
+        set leaf [lindex $entry 1]
+        set leaf_pins [dict get $leaves $leaf]
+        set other_pins {}
+        foreach pin $all_pins {
+            if {[lsearch -exact $leaf_pins $pin] < 0} {
+                lappend other_pins $pin
+            }
+        }
+        # The mean moves by under a picosecond for one leaf, so it is
+        # measured once a leaf.
+        set mean [dict get [flop_mean_arrival] slow]
+        set offsets [port_offsets $leaf_pins $mean]
+        set worst [worst_offset $offsets]
+        if {$worst <= $tolerance} continue
+        incr checked
+        set others [worst_offset [port_offsets $other_pins $mean]]
+        set others_limit [expr {max($others, $tolerance) + 0.005}]
+        set shift [expr {([tcl::mathfunc::max {*}$offsets] + [tcl::mathfunc::min {*}$offsets]) / 2.0}]
+
+        # Nodes of the leaf's own tree: the free tree, or its gate's subtree
+        set leaf_input [$leaf findITerm A]
+        set home [$leaf_input getNet]
+        set home_master [[$leaf getMaster] getName]
+        set gate [gate_of $leaf_input]
+        if {$gate eq ""} {
+            set nodes [clock_tree_nets $root]
+        } else {
+            set gate_net [[$gate findITerm GCLK] getNet]
+            set nodes [clock_tree_nets $gate_net]
+            dict set nodes $gate_net [$gate findITerm GCLK]
+        }
+        set below [clock_tree_nets [[$leaf findITerm X] getNet]]
+        dict set below [[$leaf findITerm X] getNet] 1
+        set input_arrival [dict get [clock_arrival_at [plain_name $leaf]/A] slow]
+        set target [expr {$input_arrival - $shift}]
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set candidates {}
+        dict for {net driver} $nodes {
+            if {$net eq $home || [dict exists $below $net]} continue
+            if {[input_count $net] >= 8} continue
+            lassign [$driver getAvgXY] ok x y
+            set distance [dbu [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]]
+            if {$distance > $reach} continue
+            set driver_pin [plain_name [$driver getInst]]/[[$driver getMTerm] getName]
+            set arrivals [clock_arrival_at $driver_pin]
+            if {![dict size $arrivals]} continue
+            set guess [expr {[dict get $arrivals slow] + $wire_delay * $distance}]
+            lappend candidates [list [expr {abs($guess - $target)}] $net]
+        }
+
+        # Trials: each node with the leaf's own size, then the best node with
+        # the leaf one size stronger
+        set best [list $worst $home $home_master]
+        set tried [lrange [lsort -real -index 0 $candidates] 0 [expr {$trials - 1}]]
+        foreach candidate $tried {
+            set net [lindex $candidate 1]
+            $leaf_input disconnect
+            $leaf_input connect $net
+            estimate_parasitics -placement
+            lassign [leaf_score $leaf_pins $other_pins $mean] own rest
+            if {$rest <= $others_limit && $own < [lindex $best 0] - 0.01} {
+                set best [list $own $net $home_master]
+            }
+        }
+        lassign $best own net master
+        $leaf_input disconnect
+        $leaf_input connect $net
+        if {[dict exists $stronger $home_master]} {
+            $leaf swapMaster [[ord::get_db] findMaster [dict get $stronger $home_master]]
+            estimate_parasitics -placement
+            lassign [leaf_score $leaf_pins $other_pins $mean] own rest
+            if {$rest <= $others_limit && $own < [lindex $best 0] - 0.01} {
+                set best [list $own $net [dict get $stronger $home_master]]
+            }
+        }
+        lassign $best result net master
+        $leaf swapMaster [[ord::get_db] findMaster $master]
+        estimate_parasitics -placement
+        if {$net ne $home} {
+            incr moved
+        }
+        if {$master ne $home_master} {
+            incr resized
+        }
+        puts [format "port leaf %s (%s): %d port registers, furthest %.3f ns from the mean, now %.3f ns on %s as %s (%d nodes tried)" \
+            [plain_name $leaf] $home_master [llength $leaf_pins] $worst $result [$net getName] $master [llength $tried]]
+    }
+    set final [worst_offset [port_offsets $all_pins [dict get [flop_mean_arrival] slow]]]
+    puts [format "port leaves beyond %.3f ns: %d, moved %d, made stronger %d; furthest port register now %.3f ns from the mean" \
+        $tolerance $checked $moved $resized $final]
+}
+balance_port_leaves $port_register_tolerance $port_leaf_reach $port_leaf_trials $port_leaf_wire_delay
+strengthen_clock_drivers $clock_pin_target
 
 # SRAM clock branches
 # Each pair's A_CLK pins hang on one buffer in its channel, just above the
@@ -525,15 +838,7 @@ foreach corner {slow fast} {
         $worst_pin $over $count $clock_pin_limit]
 }
 
-set port_cells {}
-foreach end [find_timing_paths -path_delay max -from [get_ports {in_* pipe*_ready ring_in_* scan_in*}] \
-        -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 1e30] {
-    dict set port_cells [get_full_name [[get_property $end endpoint] instance]] 1
-}
-foreach end [find_timing_paths -path_delay max -to [all_outputs] \
-        -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 1e30] {
-    dict set port_cells [get_full_name [[get_property $end startpoint] instance]] 1
-}
+set port_cells [port_register_cells]
 foreach clock {clk_cell clk_ring} {
     lassign [::clock_arrival::measure $clock] name pins means
     foreach corner {slow fast} {

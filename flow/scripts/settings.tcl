@@ -55,6 +55,16 @@ set clock_leaf_buffer sg13g2_buf_4
 set clock_leaf_span 150
 # Register clock-pin transition that the tree stage holds on placement estimates
 set clock_pin_target 0.12
+# Lateness that a gate's registers keep over the free registers after balancing
+set clock_gate_tolerance 0.05
+# Registers on port paths: the offset from the mean arrival at slow beyond
+# which their leaf is moved, the reach of that move in um, the tree nodes
+# tried for it, and the wire delay per um that ranks the nodes (run 022's
+# tree: 0.18 ns over 1.1 mm from a buf_8)
+set port_register_tolerance 0.15
+set port_leaf_reach 1600
+set port_leaf_trials 3
+set port_leaf_wire_delay 0.00017
 set clock_cluster_size 8
 set clock_cluster_diameter 50
 set clock_buffer_distance 400
