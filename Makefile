@@ -19,7 +19,7 @@ ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/bloater_fdi/base
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(ORFS_WORK) VERILOG_FILES="$(RTL)"
 OPENROAD := openroad -no_init -no_splash -exit -threads 8
 
-.PHONY: all drc-extra synth floorplan pdn place-global place cts grt route fix pins final views views-commit check-views check-eco-views check-views-fails eco eco-views eco-touched eco-touched-fails signoff power-sources check-targets check-topmetal2 check-targets-fails scan-shift scan-shift-fails reset-x reset-x-synth reset-x-fails ci ci-flow check-floorplan check-floorplan-fails pictures doc-picture integration-report clock-slack FORCE
+.PHONY: all drc-extra synth floorplan pdn place-global place cts grt route fix pins close final views views-commit check-views check-eco-views check-views-fails eco eco-views eco-touched eco-touched-fails signoff power-sources check-targets check-topmetal2 check-targets-fails scan-shift scan-shift-fails reset-x reset-x-synth reset-x-fails ci ci-flow check-floorplan check-floorplan-fails pictures doc-picture integration-report clock-slack FORCE
 all: place
 FORCE:
 
@@ -170,14 +170,37 @@ $(FLOW_DIR)/pins.odb: $(FLOW_DIR)/pins.stamp
 
 pins: $(FLOW_DIR)/pins.odb
 
-# Final
-FINAL_INPUTS := $(FLOW_DIR)/pins.stamp $(SCRIPTS)/final.tcl $(SCRIPTS)/extracted.tcl
+# Closing round at 84 MHz
+# The fix rounds repair on each round's extraction, and the reroute after the
+# last one can undo a repair: in run 023 the third round's pin swap gave
+# +0.013 ns and the routed block -0.090 ns. This round, the ECO's round
+# script without the stepping's constraints, repairs what the extracted
+# block still misses, with the clock tree held, and reroutes only the nets
+# that it changed. A block that meets timing is left as it is.
+CLOSE_DIR := $(FLOW_DIR)/close
+CLOSE_INPUTS := $(FLOW_DIR)/pins.stamp $(CURDIR)/eco/round.tcl $(SCRIPTS)/extracted.tcl $(FUNC_SDC)
 
-$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/pins.odb FORCE
+$(FLOW_DIR)/close.stamp: $(FLOW_DIR)/pins.odb FORCE
+	$(call stamp,$(CLOSE_INPUTS))
+
+$(FLOW_DIR)/close.odb: $(FLOW_DIR)/close.stamp
+	mkdir -p $(CLOSE_DIR)
+	for step in extract repair; do \
+	    CLOSE_ROUND=1 ECO_ROUND=1 ECO_STEP=$$step ECO_SOURCE=$(FLOW_DIR)/pins.odb ECO_DIR=$(CLOSE_DIR) \
+	        $(OPENROAD) -log $(CLOSE_DIR)/round1_$$step.log $(CURDIR)/eco/round.tcl; \
+	done
+	cp $(CLOSE_DIR)/round1.odb $@
+
+close: $(FLOW_DIR)/close.odb
+
+# Final
+FINAL_INPUTS := $(FLOW_DIR)/close.stamp $(SCRIPTS)/final.tcl $(SCRIPTS)/extracted.tcl
+
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/close.odb FORCE
 	$(call stamp,$(FINAL_INPUTS))
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.stamp
-	$(OPENROAD) -log $(FLOW_DIR)/final.log $(SCRIPTS)/final.tcl
+	FINAL_SOURCE=$(FLOW_DIR)/close.odb $(OPENROAD) -log $(FLOW_DIR)/final.log $(SCRIPTS)/final.tcl
 
 final: $(FLOW_DIR)/final.odb
 

@@ -1,4 +1,6 @@
-# 87.5 MHz timing ECO round on the routed database
+# Timing ECO round on a routed database: the 87.5 MHz stepping (ECO_SDC set),
+# or the base's closing round at 84 MHz (the Makefile's close stage sets
+# CLOSE_ROUND)
 
 source $::env(SCRIPTS)/util.tcl
 source $::env(SCRIPTS)/settings.tcl
@@ -7,10 +9,14 @@ set round $::env(ECO_ROUND)
 set eco_dir $::env(ECO_DIR)
 read_db $::env(ECO_SOURCE)
 read_corners
-set cell_period 11.428
+if {[info exists ::env(ECO_SDC)]} {
+    set cell_period 11.428
+}
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
-read_sdc $::env(ECO_SDC)
+if {[info exists ::env(ECO_SDC)]} {
+    read_sdc $::env(ECO_SDC)
+}
 source $::env(SCRIPTS)/rc.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
@@ -36,6 +42,18 @@ if {$::env(ECO_STEP) eq "extract"} {
 source $::env(SCRIPTS)/extracted.tcl
 read_extracted $spef
 report_path_groups $eco_dir/round${round}_before_timing.rpt
+
+# A closing round on a block that meets timing leaves it as it is.
+if {[info exists ::env(CLOSE_ROUND)]} {
+    set setup [sta::worst_slack_cmd max]
+    set hold [sta::worst_slack_cmd min]
+    puts [format "closing round: setup %.3f ns, hold %.3f ns on the extracted block" [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
+    if {$setup >= 0.0 && $hold >= 0.0} {
+        puts "closing round: nothing to repair, database unchanged"
+        file copy -force $::env(ECO_SOURCE) $eco_dir/round$round.odb
+        exit
+    }
+}
 
 # The clock tree is frozen
 # Its nets and buffers are held. The clock gates need no hold, since they

@@ -3,7 +3,7 @@
 source $::env(SCRIPTS)/util.tcl
 source $::env(SCRIPTS)/settings.tcl
 
-# The ECO passes its last round's database
+# The ECO passes its last round's database, the base its closing round's
 if {[info exists ::env(FINAL_SOURCE)]} {
     read_db $::env(FINAL_SOURCE)
 } else {
