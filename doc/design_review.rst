@@ -249,3 +249,31 @@ build and sign-off (run 021).
      - low
      - Corrected in the specification.
      - none needed beyond the corrected text
+
+Found after the review
+~~~~~~~~~~~~~~~~~~~~~~
+
+Run 021's sign-off found one fault that the review of the clock structure
+did not. It is listed here with the same columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - CR8
+     - The structure balanced each clock gate's pin against the registers,
+       and said nothing of the registers on port paths, which sign-off holds
+       to 500 ps of the mean arrival at every corner. A map entry's port
+       register behind its gate arrived 0.662 ns after the mean at slow.
+     - high
+     - The tree stage takes balancing buffers off gates whose registers are
+       all late, and moves the leaves of port registers more than 0.15 ns
+       from the mean to other nodes of their own tree (specification, clock
+       structure). The tree stage's target for them is 0.35 ns at slow.
+     - the tree stage's port register report and sign-off's clocks check,
+       run 023

@@ -1182,6 +1182,33 @@ only while their gate is enabled (a map entry's copies once a subframe at
 most, a FIFO word once in eight writes to its pipe), and their leaf drivers
 together drew 0.15 mW in run 021.
 
+Sign-off holds every register on a port path (one that captures a timed
+input or launches a timed output) to 500 ps of the mean register arrival at
+each corner, since the port budgets count from that mean. The tree builder
+balances each clock gate's own clock pin against the registers, not the
+registers behind the gate, and the leaves at the ends of its longest
+branches come late. In run 021 this left one of the 260 port registers, a
+map entry's behind its gate, 0.662 ns after the mean at slow. Two steps
+after the builder's own sizing steps correct it:
+
+- Each of the builder's balancing buffers whose loads reach only clock gates,
+  and whose gates' registers are all later than the free registers' mean by
+  more than the buffer's own delay and 0.05 ns, is taken out of the tree.
+  In run 022 this removed 11 of them, 1.75 ns in all.
+- Each leaf driver whose port registers lie more than 0.15 ns from the mean
+  at slow is tried on up to three other nodes of its own tree (the free
+  tree, or the subtree of its clock gate) within 1.6 mm, ranked by their
+  arrival plus 0.17 ps per um of wire, and then one size stronger. It keeps
+  the trial that brings its port registers nearest the mean. A node takes
+  at most 8 loads. The input registers in the north-west corner hang on
+  leaves 1.1 mm from their branch node, at the end of the longest branch,
+  and they arrived 0.37 ns after the mean at the tree stage of run 022.
+
+The tree stage's target for the port registers is 0.35 ns at slow on
+placement parasitics. In run 021 the map entry's register moved from
++0.594 ns at the tree stage to +0.662 ns on the extracted layout, so a
+register at 0.35 ns would keep about 0.08 ns of the limit.
+
 ``clk_ring`` has a tree of its own in the west end, built the same way: a
 ``sg13g2_buf_8`` root, ``sg13g2_buf_8`` tree levels with a buffer every
 400 um at most and at most 8 loads each, and ``sg13g2_buf_4`` leaves of up
@@ -1203,6 +1230,9 @@ so that the fix stage has no clock pin to buffer after routing:
      - target
    * - transition at every register and SRAM clock pin, slow corner
      - at most 0.15 ns
+   * - registers on port paths, offset from the mean register arrival
+     - within 0.35 ns at slow and 0.2 ns at fast on placement parasitics
+       (sign-off's limit is 0.5 ns at every corner)
    * - spread of insertion delay over the ``clk_cell`` registers, slow corner
      - at most 1.0 ns
    * - insertion delay at the ``clk_cell`` registers, slow corner

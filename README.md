@@ -164,7 +164,8 @@ Closed:
   report, a review or a failing test, written in its commit.
 - Constraints by mode; the flow through synthesis, floorplan, power grid,
   scan, placement, clock tree, global and detailed routing, three timing fix
-  rounds on the extracted block, the SRAM pin repair and the final GDS
+  rounds on the extracted block, the SRAM pin repair, a closing round at
+  84 MHz on the routed block and the final GDS
   (`make final`), the hand-off views (`make views`) and `make signoff`.
 - Each stage draws a legal database (runs 012 to 014), the outline is held by
   the specification's die-area goal, and the ECO's sign-off compares the
@@ -268,8 +269,11 @@ Known limits and weaknesses:
 - The scan shift simulation has no delays and is two-state; shift timing is
   left to the timing checks in shift mode.
 - The fix rounds repair each round's new nets without any wire, so the last
-  round's changes are judged only by the pins stage's own extraction, which
-  mends SRAM pins alone, and by sign-off.
+  round's changes are judged only by later extractions. In run 023 the
+  routed block missed setup by 0.090 ns after the third round had met it on
+  its own extraction. The closing round now repairs what the pins stage's
+  block misses on a fresh extraction, but its own few changes are judged
+  only by the final stage's extraction and by sign-off.
 - Sign-off's DRC runs the kit's main decks; the extra decks ran once, on
   the release GDS (run 011). The density rules are not checked, since the
   block draws no metal fill.
