@@ -84,7 +84,13 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-repair_design -slew_margin 30 -cap_margin 10
+# The closing round leaves electrical repair to the fix and pins stages. In
+# run 024 its repair_design took a fanout miss that counted antenna diodes
+# and gave an SRAM data input an sg13g2_dlygate4sd3_1 as its driver, 1.25 ns
+# of slew once routed.
+if {![info exists ::env(CLOSE_ROUND)]} {
+    repair_design -slew_margin 30 -cap_margin 10
+}
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 6 \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin 0.02 -allow_setup_violations \
