@@ -84,13 +84,10 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# The closing round leaves electrical repair to the fix and pins stages. In
-# run 024 its repair_design took a fanout miss that counted antenna diodes
-# and gave an SRAM data input an sg13g2_dlygate4sd3_1 as its driver, 1.25 ns
-# of slew once routed.
-if {![info exists ::env(CLOSE_ROUND)]} {
-    repair_design -slew_margin 30 -cap_margin 10
-}
+# No electrical repair here: the base leaves the fix and pins stages clean.
+# In run 024 repair_design took a fanout miss that counted an SRAM data net's
+# antenna diodes and gave the SRAM pin an sg13g2_dlygate4sd3_1 as its driver,
+# 1.25 ns of slew once routed, in the closing round and in the ECO alike.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 6 \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin 0.02 -allow_setup_violations \
