@@ -21,19 +21,19 @@ bloater_fdi,bench_sink_stop_pipe0_cycles_to_stall,11175
 bloater_fdi,bench_sink_stop_pipe0_other_cells,9
 bloater_fdi,bench_sink_stop_pipe3_cycles_to_stall,9
 bloater_fdi,bench_sink_stop_pipe3_other_cells,12
-bloater_fdi,cell_area_um2,1.03776e+06
+bloater_fdi,cell_area_um2,1.03462e+06
 bloater_fdi,core_area_um2,8.90915e+06
 bloater_fdi,die_area_um2,9.07504e+06
-bloater_fdi,excepted_endpoints,14524
+bloater_fdi,excepted_endpoints,14528
 bloater_fdi,exceptions,16
-bloater_fdi,hold_slack_ns,0.020315
+bloater_fdi,hold_slack_ns,0.021331
 bloater_fdi,max_delays_ns,51.904
 bloater_fdi,period_ns,11.904
-bloater_fdi,power_mw,31.6181
-bloater_fdi,setup_slack_ns,0.173949
+bloater_fdi,power_mw,31.5516
+bloater_fdi,setup_slack_ns,0.042011
 bloater_fdi,synth_cells,48766
-bloater_fdi,timed_endpoints,49851
-bloater_fdi,wire_length_um,5.68283e+06
+bloater_fdi,timed_endpoints,49853
+bloater_fdi,wire_length_um,5.68118e+06
 bloater_fdi_eco,bench_cycles,475547
 bloater_fdi_eco,bench_early_close_32k_8k_stall_bound_cycles,0
 bloater_fdi_eco,bench_early_close_32k_8k_stall_max_cycles,0
