@@ -8,20 +8,15 @@ rely on. The ports, registers and their behaviour are defined in the interface
 page (Bloater-FDI interface).
 
 Two databases are handed off, the 84 MHz block and the 87.5 MHz ECO made on
-it. Both were first built from a clean checkout in run 015, after the change
-to the memory controller's bank arbitration (commit 8a92201) and to the
-supply pins of the LEF abstract (commit 201f140), with the ECO round using
-strong buffers only (commit da47393). Run 017 built them again in one clean
-``make signoff``, which ended ``17 passed, 0 failed`` with SIGNOFF PASS for
-both, and both final DEFs equal run 015's. Both also passed their
-``--release`` runs (run 017). The figures below come from run 015 and hold
-for run 017, whose sign-off figures are the same.
-
-These notes describe release 1.0 (commit c49f5fb). The base built for
-release 1.1 (run 021) is not signed off, so its hand-off views are not yet
-described here. Note that its die is one site (0.48 um) wider than release
-1.0's, at the outline fixed at RTL freeze, which moves the east edge and
-every SRAM's grid.
+it. These notes describe the candidate for release 1.1. Run 023 built its
+base from a clean checkout of commit 1a43dee and stopped before the ECO.
+The second start of run 024 finished that build in a checkout of commit
+6b798cf, with the closing round at 84 MHz, the final stage, the hand-off
+views and the ECO with its views, and the sign-off of both databases is
+recorded in run 024.
+Release 1.1 is not declared yet. Release 1.0 (runs 015 and 017) stays the
+signed-off release, and its figures stay in the README's Release 1.0
+section.
 
 The ECO keeps the outline, pins, grid and clock tree, so most figures below
 hold for both, and each one names the run that gave it.
@@ -53,22 +48,20 @@ Outline and pins
      - none
      -
 
-In run 015 the die is 5,986.56 x 1,515.78 um and the core 5,966.40 x
+In run 024 the die is 5,987.04 x 1,515.78 um and the core 5,966.88 x
 1,493.10 um. Signals use Metal1 to Metal5. Nothing in the block is drawn on
 TopMetal2, which belongs to the chip. Every output port is driven by its own
-``sg13g2_buf_1``, and every input port but ``test_mode`` drives a single cell
-(run 015).
+``sg13g2_buf_1`` (183 ports), and every input port but ``test_mode`` drives
+a single cell (run 024).
 
-The floorplan stage sizes the core from the synthesized cell area, so the
-outline follows the netlist. The arbitration change left run 015 with
-slightly less cell area at synthesis (694,169 against 695,200 um2 in run
-014), and its core came out one site (0.48 um) narrower than in runs 007 to
-014 (die 5,987.04 x 1,515.78 um). The height and the pin sides are the
-same, and the die stays within the specification's die-area goal (9,074,308
-against 9,075,036 um2). The pins moved with the core, though. Against run
-014's abstract, 149 of the 182 pins on the north and south edges lie 0.48 or
-0.96 um further west, and the west edge is unchanged. The chip must therefore
-take the outline and the pins from run 015's abstract.
+The floorplan stage builds the outline fixed at RTL freeze and no longer
+sizes the core from the synthesized cell area, so a netlist change does not
+move the outline. The die (9,075,035 um2) is one site (0.48 um) wider than
+release 1.0's, with the same height and pin sides. The pins moved with the
+core, though. Against release 1.0's abstract, 149 of the 182 pins on the
+north and south edges lie 0.48 or 0.96 um further east, and the west edge
+is unchanged. The chip must therefore take the outline and the pins from
+run 024's abstract.
 
 Supplies
 --------
@@ -78,7 +71,7 @@ supply pins are TopMetal1 stripes that run north to south in VDD and VSS
 pairs across the whole core, over the SRAMs too. Inside the block, Metal5
 straps run east to west and feed the Metal1 rails.
 
-.. list-table:: Supply layers (run 015, the same in its ECO)
+.. list-table:: Supply layers (run 024, the same in its ECO)
    :header-rows: 1
 
    * - layer
@@ -86,12 +79,10 @@ straps run east to west and feed the Metal1 rails.
      - width
      - pitch
    * - TopMetal1, the supply pins
-     - 79 columns a net, VSS centred at x = 23.68 um and VDD at 31.68 um,
-       then every 75.6 um, continued across the SRAMs, with four more pairs
-       over the VDD! stubs of banks 0, 3, 4 and 7
-     - 4 um, 4 um apart (8 um centre to centre). Two VSS stripes over the
-       SRAM row are cut back to 3.34 and 3.10 um by the edges of banks 1
-       and 4
+     - 84 columns a net: 79 with VSS centred at x = 23.68 um and VDD at
+       31.68 um, then every 75.6 um, continued across the SRAMs, and five
+       more pairs over the VDD! stubs of banks 0, 3, 4, 6 and 7
+     - 4 um, 4 um apart (8 um centre to centre)
      - 75.6 um a pair
    * - Metal5
      - 20 straps a net over the band and the west end
@@ -103,22 +94,24 @@ across the block, with a via at every crossing. The IR drop analysis of
 sign-off assumes such straps alternating VDD and VSS 75.6 um apart, so each
 net has one every 151.2 um. The first VDD strap lies 37.8 um above the die's
 south edge and the first VSS strap 113.4 um above it, ten straps a net. On
-run 015 that gives 805 VDD and 808 VSS feed points, which
+run 024 that gives 815 VDD and 815 VSS feed points, which
 ``scripts/power_sources.tcl`` writes from the final database into
-``signoff/bloater_fdi.power.toml``. Run 014 had 815 a rail. The narrower core
-moved the SRAMs and their grids against the stripe columns, so a few
-stripes over the SRAM row were dropped or cut back (Bloater-FDI
-specification, section Power grid).
+``signoff/bloater_fdi.power.toml``. The committed list was written from run
+021 and is the same as run 024's. Release 1.0 had 805 and 808. The wider
+core moved the SRAMs and their grids against the stripe columns, so stripes
+over the SRAM row were added or lengthened (Bloater-FDI specification,
+section Power grid).
 
 Every feed point lies on a supply pin of the abstract. The abstract declares
 the stripes of the core grid as pins, and also the SRAM grids' stripes over
-the SRAM row and their joints to the core stripes. The view check counts the
-feed points on these pins (805 of 805 on VDD and 808 of 808 on VSS, in
-both view sets of run 015). The database itself makes pins of the core
-grid's stripes only, so only 460 VDD and 388 VSS feed points lie on its own
-pin shapes. ``make integration-report`` gives both counts, from the
-hand-off abstract and from the database. The chip must place its vias at
-every crossing, because the IR figures below assume all of them.
+the SRAM row and their joints to the core stripes. In run 024, 815 of 815
+feed points on VDD and 815 of 815 on VSS lie on these pins, and the
+abstracts of the two view sets are the same file. The database itself makes
+pins of the core grid's stripes only, so only 465 VDD and 388 VSS feed
+points lie on its own pin shapes. ``make integration-report`` gives both
+counts, from the hand-off abstract and from the database. The chip must
+place its vias at every crossing, because the IR figures below assume all
+of them.
 
 The specification's limit is 3% per rail for the chip and the block
 together. The block takes half of it (1.5%), so the chip's grid above may use
@@ -129,17 +122,18 @@ ideal supplies at the feed points, is:
    :header-rows: 1
 
    * - rail
-     - run 015, 84 MHz, 40.0 mW
-     - run 015 ECO, 87.5 MHz, 41.6 mW
+     - run 024, 84 MHz, 31.6 mW
+     - run 024 ECO, 87.5 MHz
    * - VSS
-     - 0.061% (0.74 mV)
-     - 0.064% (0.77 mV)
-   * - VDD
-     - 0.046% (0.55 mV)
      - 0.048% (0.57 mV)
+     - not yet measured
+   * - VDD
+     - 0.038% (0.46 mV)
+     - not yet measured
 
-The power is the typical corner's at the sustained workload. Of the 40.0 mW
-of run 015 at 84 MHz, the clock network takes 17.3 mW and the SRAMs 4.7 mW.
+The power is the typical corner's at the sustained workload. Of the 31.6 mW
+of run 024 at 84 MHz, the clock network takes 9.1 mW and the SRAMs 4.7 mW.
+The ECO's power and drop are not yet measured.
 
 Clocks
 ------
@@ -158,22 +152,24 @@ Clocks
 
 Each clock enters on the west edge and has its own tree inside the block.
 The SRAM clock pins hang on a branch of the ``clk_cell`` tree that reaches
-them 0.871 ns ahead of the mean register arrival at the slow corner and
-0.362 ns ahead at the fast corner (run 015), to pay the SRAMs' input hold.
+them 0.854 ns ahead of the mean register arrival at the slow corner and
+0.324 ns ahead at the fast corner (run 024), to pay the SRAMs' input hold.
 The chip sees only the flops at the ports.
 
 The chip's tree must treat each clock pin as a sink with the insertion
 delay below. The port budgets count from the mean arrival over all
-registers of the clock (3.388 ns for ``clk_cell`` at the slow corner), so
+registers of the clock (3.730 ns for ``clk_cell`` at the slow corner), so
 that is the delay to balance against the neighbours' registers. The port
 registers, which capture the ``in_*``, ``pipe<k>_ready`` and ``ring_in_*``
 inputs and launch the ``in_ready``, ``pipe<k>_*`` and ``ring_out_*``
 outputs, sit within the range shown. Sign-off holds every port register,
-scan ports included, within 0.5 ns of the mean (0.281 ns at the slow
-corner in run 015, 0.280 ns in its ECO), and the block's share of each
-budget covers that.
+scan ports included (260 for ``clk_cell``), within 0.5 ns of the mean,
+and the block's share of each budget covers that. The furthest is 0.414 ns
+from the mean at the slow corner in run 024. Sign-off's figure for the ECO
+is not yet recorded, but its clock arrivals differ from the base's by 1 ps
+at most.
 
-.. list-table:: Insertion delay in ns, run 015, propagated clocks on the extracted layout without OCV derates
+.. list-table:: Insertion delay in ns, run 024, propagated clocks on the extracted layout without OCV derates
    :header-rows: 1
 
    * - clock, sinks
@@ -188,59 +184,59 @@ budget covers that.
      - fast mean
    * - ``clk_cell`` port registers
      - 246
-     - 3.108
-     - 3.471
-     - 0.364
-     - 3.283
-     - 1.385
-     - 1.575
-     - 0.190
-     - 1.474
+     - 3.634
+     - 4.027
+     - 0.393
+     - 3.734
+     - 1.469
+     - 1.682
+     - 0.212
+     - 1.522
    * - ``clk_cell`` all registers
      - 7,896
-     - 3.097
-     - 4.602
-     - 1.505
-     - 3.388
-     - 1.382
-     - 2.250
-     - 0.868
-     - 1.540
+     - 3.138
+     - 4.377
+     - 1.239
+     - 3.730
+     - 1.366
+     - 1.802
+     - 0.436
+     - 1.542
    * - ``clk_cell`` SRAM clock pins
      - 8
-     - 2.409
-     - 2.633
-     - 0.224
-     - 2.517
-     - 1.120
-     - 1.213
-     - 0.093
-     - 1.178
+     - 2.593
+     - 3.059
+     - 0.465
+     - 2.876
+     - 1.123
+     - 1.278
+     - 0.155
+     - 1.219
    * - ``clk_ring`` port registers
      - 119
-     - 0.779
-     - 1.003
-     - 0.224
-     - 0.911
-     - 0.323
-     - 0.438
-     - 0.114
-     - 0.388
+     - 0.653
+     - 0.711
+     - 0.057
+     - 0.677
+     - 0.257
+     - 0.281
+     - 0.024
+     - 0.268
    * - ``clk_ring`` all registers
      - 340
-     - 0.771
-     - 1.003
-     - 0.232
-     - 0.918
-     - 0.323
-     - 0.438
-     - 0.115
-     - 0.392
+     - 0.653
+     - 0.711
+     - 0.057
+     - 0.677
+     - 0.257
+     - 0.281
+     - 0.024
+     - 0.268
 
-The spread over all ``clk_cell`` registers is wide because of the write
-queue's clock branch (see `Known limits and what was not checked`_). The ECO
-of run 015 keeps the clock tree, and its insertion delays differ from these by
-at most 5 ps. Sign-off adds 5% OCV to these delays.
+The spread over all ``clk_cell`` registers is wider than the tree's target
+in the specification (see `Known limits and what was not checked`_). The ECO
+of run 024 keeps the clock tree, and its insertion delays differ from these
+by at most 1 ps. Sign-off adds 5% OCV to these delays.
 
 Port timing
 -----------
@@ -281,7 +277,7 @@ models.
 The chip's driver sees the capacitance of the input pins and of the wire up
 to them, which the extraction gives as follows.
 
-.. list-table:: Input capacitance in fF, pins and wire, run 015 (the same in its ECO)
+.. list-table:: Input capacitance in fF, pins and wire, run 024 (the same in its ECO)
    :header-rows: 1
 
    * - ports
@@ -290,41 +286,47 @@ to them, which the extraction gives as follows.
      - fast
    * - ``in_*``
      - 37
-     - 2.8 to 3.6
-     - 2.7 to 3.5
+     - 2.8 to 3.4
+     - 2.7 to 3.4
    * - ``pipe<k>_ready``
      - 4
-     - 2.7 to 3.4
+     - 2.7 to 3.5
      - 2.6 to 3.5
    * - ``ring_in_*``
      - 34
-     - 2.4 to 4.1
-     - 2.4 to 4.0
+     - 4.7 to 21.1
+     - 4.5 to 17.3
    * - ``clk_cell``
      - 1
-     - 179.2
-     - 146.7
+     - 192.8
+     - 157.4
    * - ``clk_ring``
      - 1
-     - 140.3
-     - 116.1
+     - 58.9
+     - 49.2
    * - ``rst_cell_n``, ``rst_ring_n``
      - 2
-     - 3.2 to 3.5
+     - 3.2 to 3.4
      - 3.3 to 3.5
    * - ``scan_en``, ``test_mode``
      - 2
-     - 4.8 to 19.7
-     - 5.1 to 19.2
+     - 3.1 to 20.2
+     - 3.2 to 19.5
    * - ``scan_in``
      - 8
      - 2.3 to 3.4
      - 2.3 to 3.5
 
-The clock pins are the heavy ones, since each drives the root buffer of its
-tree through the trunk from the west edge. Every other input but
-``test_mode`` drives its own port buffer beside the pin, which the placement
-stage inserts (86 in run 015).
+The clock pins are the heavy ones. ``clk_cell`` drives the trunk from the
+west edge to a buffer about 1.7 mm away, and ``clk_ring`` drives the root
+buffer of its tree about 330 um from its pin. Every other input but
+``test_mode`` drives its own port buffer (``sg13g2_buf_1``), which the
+placement stage inserts (86 in run 024). For 45 of these inputs (every
+``in_data`` bit, five ``scan_in`` bits, six ``ring_in_data`` bits and two
+``pipe<k>_ready``) hold repair put a delay cell (``sg13g2_dlygate4sd3_1``)
+near the pin ahead of the port buffer. The ``ring_in_*`` port buffers sit
+with the ring slave in its strip, up to 93 um from their pins, which is why
+those inputs carry more wire.
 
 Resets
 ------
@@ -358,7 +360,7 @@ Scan test uses eight chains with no lockup latches, one clock a chain. Only
 the shift mode is timed (Bloater-FDI specification, section Clocks, modes
 and scan).
 
-.. list-table:: Scan chains, run 015
+.. list-table:: Scan chains, run 024
    :header-rows: 1
 
    * - chains
@@ -393,11 +395,11 @@ Each database has its own set of views, built from its final layout.
      - layout
      - views
      - made by
-   * - 84 MHz, run 015
+   * - 84 MHz, run 024
      - ``build/flow/final.odb``
      - ``build/handoff/``
      - ``make views``
-   * - 87.5 MHz, run 015 ECO
+   * - 87.5 MHz, run 024 ECO
      - ``build/eco/final.odb``
      - ``build/handoff_eco/``
      - ``make eco-views``
@@ -411,12 +413,13 @@ view check (``make check-views`` and ``make check-eco-views``) reads a set
 back in fresh sessions and holds each timing model to the block's own port
 slack at the same corner and constraints. It allows each clock pin one
 common offset of up to 60 ps, and each port 15 ps beyond it. The offset is
-real: the model sees each clock's port net (about 0.18 pF for ``clk_cell``)
-as one load, so in both sets of run 015 the ``clk_cell`` pin reads up to
-39.8 ps late at the slow corner and 21.7 ps at the fast one (``clk_ring``:
-33.5 and 21.4 ps). Input setup and output hold taken from the models are
-optimistic by that much, so the chip should keep that margin at these ports
-or time the block from the netlist and SPEF.
+real: the model sees each clock's port net (about 0.19 pF for ``clk_cell``
+in run 024) as one load, so in both sets of run 015 the ``clk_cell`` pin
+read up to 39.8 ps late at the slow corner and 21.7 ps at the fast one
+(``clk_ring``: 33.5 and 21.4 ps). Input setup and output hold taken from
+the models are optimistic by that much, so the chip should keep that margin
+at these ports or time the block from the netlist and SPEF. The offsets of
+run 024's sets are not yet measured.
 
 The views leave out the following:
 
@@ -427,7 +430,7 @@ The views leave out the following:
   corner. Sign-off reads them the same way.
 * The netlist has no fill cells and no supply connections.
 * The abstract blocks Metal1 to TopMetal1 from the west edge up to the
-  core's east edge (x = 5,976.48 um in run 015). The 10.08 um strip east of
+  core's east edge (x = 5,976.96 um in run 024). The 10.08 um strip east of
   the core holds no shape of the block.
 * The GDS has no metal fill and no seal ring. The SRAMs' layouts are the
   kit's, merged in.
@@ -447,46 +450,52 @@ What differs between the databases
    :header-rows: 1
 
    * - figure
-     - 84 MHz, run 015
-     - 87.5 MHz, run 015 ECO
+     - 84 MHz, run 024
+     - 87.5 MHz, run 024 ECO
    * - sign-off verdict
      - PASS
-     - PASS, with the round of commit da47393
+     - not yet recorded
    * - ``clk_cell`` period
      - 11.904 ns
      - 11.428 ns (setup uncertainty kept at 0.357 ns)
    * - standard cells without fill
-     - 58,073
-     - 58,076
+     - 57,714
+     - 57,715
    * - cells touched by the ECO
      -
-     - 11 in one round: 3 buffers added, 8 cells resized (limit 1,742)
+     - 6 in one round: 1 buffer added, 5 cells resized (limit 1,731)
    * - worst ``clk_cell`` setup, ``func``, slow
-     - +0.098 ns
-     - +0.059 ns
+     - +0.042 ns
+     - +0.027 ns
    * - worst ``clk_cell`` hold, ``func``, fast
-     - +0.022 ns
-     - +0.022 ns
+     - +0.021 ns
+     - +0.021 ns
    * - worst ``clk_ring`` setup (slow) and hold (fast), ``func``
-     - +8.868 ns and +0.100 ns
-     - +8.392 ns and +0.100 ns
+     - +8.767 ns and +0.085 ns
+     - +8.291 ns and +0.085 ns
    * - worst setup (slow) and hold (fast), ``shift``
-     - ``clk_cell`` +16.833 and +0.022 ns, ``clk_ring`` +10.820 and +0.100 ns
-     - ``clk_cell`` +16.831 and +0.022 ns, ``clk_ring`` +10.820 and +0.100 ns
+     - ``clk_cell`` +16.268 and +0.021 ns, ``clk_ring`` +12.987 and +0.085 ns
+     - ``clk_cell`` +16.268 and +0.021 ns, ``clk_ring`` +12.987 and +0.085 ns
    * - power at the workload
-     - 40.0 mW (clock 17.3 mW, SRAMs 4.7 mW)
-     - 41.6 mW (clock 18.0 mW, SRAMs 4.9 mW)
+     - 31.6 mW (clock 9.1 mW, SRAMs 4.7 mW)
+     - not yet measured
    * - IR drop, VSS and VDD
-     - 0.061% and 0.046%
-     - 0.064% and 0.048%
+     - 0.048% and 0.038%
+     - not yet measured
 
-Logic, clock tree, pins and outline are the same in both, as the ECO's
-frozen check in sign-off showed in run 015, with TopMetal1 and TopVia1
-compared too. That check counts 3 cells added, 8 resized, 4 moved and 27
-nets rerouted. The 4 moved cells are 4 of the 8 resized ones, which the
-round's legalizer shifted by up to 5.3 um when they grew. The touch count
-counts each of them once, as resized, and names how many of them also
-moved. Both netlists are proved equivalent to the same synthesized netlist.
+The slacks in the table come from ``make clock-slack``'s script on the
+extracted layouts, with the sign-off constraints and derates, and the
+base's ``clk_cell`` slacks equal those of its sign-off. The ECO's sign-off
+is not yet recorded, so its verdict, power and drop are not yet measured.
+
+The ECO round's own log counts 1 cell added, 5 resized and none moved
+(``round 1: cells added 1, resized 5, moved 0``). The touch count on the
+round's DEF finds the same 6 cells, and 3 of the 5 resized ones also moved,
+since the round's legalizer shifted them when they grew. It counts each of
+them once, as resized. The base's netlist is proved equivalent to the
+synthesized netlist (run 024). The ECO's equivalence and sign-off's frozen
+check, which compares its logic, clock tree, pins and outline with the
+base's, are not yet recorded.
 
 Rules for the neighbours
 ------------------------
@@ -504,44 +513,34 @@ Rules for the neighbours
 Known limits and what was not checked
 -------------------------------------
 
+* The ``clk_cell`` insertion spread is 1.239 ns at the slow corner on run
+  024's extracted layout, against the tree target of 1.0 ns in the
+  specification. The shadow copies of a few map entries come late (up to
+  4.377 ns, and every register later than 4.2 ns belongs to a map entry)
+  and one write queue word early (from 3.138 ns). The port registers stay
+  within sign-off's limit all the same (0.414 ns from the mean at slow,
+  limit 0.5 ns), and setup and hold are met at both corners. The
+  details are in the specification (Bloater-FDI specification, section
+  Clock trees as built).
 * The first ECO round of run 015 put a ``sg13g2_buf_1`` and a
   ``sg13g2_buf_2`` on two SRAM write nets, whose routed slew then broke the
   SRAM inputs' limit (1.587 ns at ``bank[1]`` pin ``A_DIN[16]``). The round
-  now uses strong buffers only, and the handed-off ECO database is the one
-  of that round (worst SRAM input slew 0.448 ns against 0.595 ns).
+  has used strong buffers only since then. The SRAM input slew of run 024's
+  ECO is not yet measured.
 * The kit's extra DRC rule decks are left out of every sign-off run, as the
   sign-off configuration leaves them out in a design above 10,000 cells.
-  They ran once on the release GDS of the 87.5 MHz database, which run 017
-  reproduced exactly, and all 862 rules of the main and extra decks, the
-  latch-up decks LU.a, LU.c, LU.d and LU.d1 included, found no marker
-  (run 011, fourth start, 1 h 55 min). The 84 MHz GDS differs from it by the
-  ECO's 11 cells and 27 nets and has had the main decks only. Sign-off ran
-  the 590 rules of the main decks with no marker on both databases (run 017).
+  They ran once, on release 1.0's GDS of the 87.5 MHz database, and all 862
+  rules of the main and extra decks, the latch-up decks LU.a, LU.c, LU.d
+  and LU.d1 included, found no marker (run 011, fourth start). They have
+  not been run on run 024's GDS. Sign-off ran the 590 rules of the main
+  decks with no marker on run 024's base, and its run on the ECO is not
+  yet recorded.
 * The density rules are not checked, because the block draws no metal fill.
   The chip's fill and its own DRC run must cover the block's area.
 * The SRAMs are the kit's black boxes in DRC and LVS, so their insides are
   not checked.
-* The outline is not pinned. The floorplan stage derives it from the
-  synthesized netlist in every flow run, so a netlist change can move the
-  east edge and the pins again, as run 015 did by one site. The chip should
-  take the outline and pins from the abstract of the database that it
-  integrates, and check them against the previous one.
-* The write queue's registers are clocked late. Each word's 54 registers sit
-  in two groups 1.4 mm apart (32 in the north-west corner, 22 south of
-  bank 1), and the tree builder moved each word's clock gate into bank 0 and
-  built an H-tree below it with no leaf buffers. The leaf nets below the
-  gates are long, and the fix stage gave 140 register clock pins buffers of
-  their own (136 of them in the write queue) to restore the slow edges at
-  their far ends, which adds to the delay. In
-  run 015 these registers reach up to 4.602 ns of insertion delay at the
-  slow corner, against a mean of 3.388 ns over all ``clk_cell`` registers,
-  and all 44 registers later than 4.0 ns are in the write queue. The branch
-  meets every limit and no port register is later than 3.471 ns, but it is
-  poorer than planned. The cause and a fix at the tree stage are in run 018;
-  the fix is not in this release (Bloater-FDI specification, section Clock
-  trees as built).
-* Hold slack at the fast corner is small in both databases (+0.022 ns in
-  each, run 015), on a scan path between two registers of the write queue,
+* Hold slack at the fast corner is small in both databases (+0.021 ns in
+  each, run 024), on a scan path between two registers of the write queue,
   which the ``func`` mode times too. It rests on the flow's hold margin of
   0.02 ns.
 * At 8K and 16K the block deinterleaves with the requirements' pair
@@ -549,9 +548,9 @@ Known limits and what was not checked
   rule here.
 * A 32K subframe that ends on a lone symbol stalls the input while that
   symbol is read out. The testbench measures 15,536 cycles for 27,000 cells
-  on run 015's RTL, against the interface's bound of 21,232. A fall from a
-  complete 32K pair to 8K no longer stalls the input (0 cycles, where run 014
-  stalled 221).
-* The insertion delays above are nominal. The IR figures assume a via at
-  every one of the 805 VDD and 808 VSS feed points of run 015, and no IR
+  on the frozen RTL (run 024), against the interface's bound of
+  21,232. A fall from a complete 32K pair to 8K does not stall the input
+  (0 cycles).
+* The insertion delays above are nominal. The IR analysis assumes a via at
+  every one of the 815 VDD and 815 VSS feed points of run 024, and no IR
   analysis was run with fewer.

@@ -939,16 +939,20 @@ Metal5 can cross the macro row.
 Floorplan as built
 ~~~~~~~~~~~~~~~~~~
 
-Run 021 built release 1.1 from a clean checkout at commit 9e000b1. Its
-figures are these.
+Run 021 built release 1.1 from a clean checkout at commit 9e000b1. Run 023
+built it again from a clean checkout of commit 1a43dee, with the same
+synthesis, floorplan, grid and placement and a new tree stage, and the
+second start of run 024 finished that build with the closing round at
+84 MHz (commit 6b798cf). The figures below are run 024's, and the outline,
+macro row and pins are the same as in run 021.
 
-.. list-table:: Outline and macro row, run 021
+.. list-table:: Outline and macro row, run 024
    :header-rows: 1
    :widths: 40 25 35
 
    * - figure
      - plan
-     - run 021
+     - run 024
    * - core
      - 5,934 x 1,502 um
      - 5,966.88 x 1,493.10 um (8.909 mm2, 4.00:1)
@@ -966,7 +970,7 @@ figures are these.
      - 708.6 um, the macro row from y = 718.20 um up
    * - utilization at start, final
      - 52%, about 56%
-     - 51.9%, 55.8% (57,905 cells without fill, and the SRAMs)
+     - 51.9%, 55.8% (57,714 cells without fill, and the SRAMs)
    * - pins north, south, west, east
      - 38, 144, 90, 0
      - 38, 144, 90, 0
@@ -982,15 +986,16 @@ macros' halos (2 x 5.04 um).
 
 The placer put the units as the next table shows. Each range holds 90% of
 the unit's named cells (the 5th to the 95th percentile of x) in the final
-layout. The west end holds the ring slave in its strip, the write bus
-register, the write queue's cell bits and the input's pin registers. The
+layout, and the ranges of runs 021 and 024 are the same to the micron. The
+west end holds the ring slave in its strip, the write bus register, the
+write queue's cell bits and the input's pin registers. The
 generators sit right under banks 2 and 3, and the read bus register with them,
 so the read bus starts under bank 3 rather than at the west end, as in run
 015. The east part of the band under banks 5 to 7 holds little besides the
 FIFOs. The main change from run 015 is the ring slave, whose range shrank from
 56 to 1,384 um to the 80 um strip.
 
-.. list-table:: Where the units are, run 021
+.. list-table:: Where the units are, runs 021 and 024
    :header-rows: 1
    :widths: 30 25 45
 
@@ -1048,7 +1053,7 @@ pitch that the integration notes state. The specification's limit is 3% per
 rail for the chip's grid and the block's together, and the block takes half of
 it (1.5%).
 
-.. list-table:: Grid as built (run 021)
+.. list-table:: Grid as built (runs 021 and 024)
    :header-rows: 1
 
    * - layer
@@ -1089,14 +1094,13 @@ um lies in the gap between banks 1 and 2 and runs the full core height, where
 in run 015 it stopped at the macro row. The grid stage's connectivity check
 passed on both nets.
 
-The chip's straps cross run 021's stripes at 815 VDD and 815 VSS points,
-against 805 and 808 in run 015, and each of them lies on a supply pin of run
-021's abstract. The committed feed points of the IR analysis are still those
-written from run 015's final database. They all lie on supply pins of run
-021's abstract too, although 20 VDD and 30 VSS points, on the SRAM stripes
-that moved with the row, sit up to 0.96 um off the centre line. The list lacks
-the 10 VDD and 7 VSS points on the stripes that run 021 added or lengthened,
-so it has to be written again from run 021's final database.
+Runs 023 and 024 build the grid of run 021 unchanged (the grid stage wrote
+the same database). The chip's straps cross its stripes at 815 VDD and 815
+VSS points, against 805 and 808 in run 015. The committed feed points of the
+IR analysis were written again from run 021's final database, and the list
+that run 024's final database gives is the same. Every one of the points
+lies on a supply pin of run 024's abstract, and 465 VDD and 388 VSS points
+lie on the database's own pin shapes, which cover the core grid only.
 
 The Metal5 straps need no via array of their own. Where a TopMetal1 stripe
 crosses a strap, the strap lies on the rail's via stack, and the grid stage
@@ -1308,44 +1312,55 @@ the tree.
 Clock trees as built
 ~~~~~~~~~~~~~~~~~~~~
 
-The tree stage of run 021 built the ``clk_cell`` register tree 9 to 10
-buffers deep from its root. The 80 clock gates (the 76 of the RTL and the
-write queue's four copies) hang on a tree of their own, 5 to 6 buffers deep,
-and each gate drives a subtree of 2 to 3 buffers, which 67 delay buffers
-balance against the free branches. The ``clk_ring`` tree is 3 buffers deep,
-and its mean wire length to a sink is 573 um (1,879 um in run 015). After the
-builder, the stage gave 752 leaf drivers ``sg13g2_buf_4``, added 81 leaf
-buffers for far registers and 34 clones for the fanout limit, and made 21
-drivers one size stronger. The fix stage buffered no clock pin. The final
-netlist holds these clock buffers:
+The figures below are those of run 024. It finished the build of run 023,
+whose tree stage has both of the steps above, with the closing round at
+84 MHz. The closing round and the ECO leave the clock tree as it is, so the
+ECO's clock buffers are the same, and its insertion delays differ from the
+base's by 1 ps at most.
 
-.. list-table:: Clock buffers, run 021
+The tree builder made the ``clk_cell`` register tree 9 to 10 buffers deep
+from its root. The 80 clock gates (the 76 of the RTL and the write queue's
+four copies) hang on a tree of their own, 5 to 6 buffers deep, and each gate
+drives a subtree of 2 to 3 buffers. The builder balanced the gate tree
+against the free branches with 67 delay buffers, and the tree stage took 11
+of them off late gates (1.747 ns in all), which leaves 56. The ``clk_ring``
+tree is 3 buffers deep, and its mean wire length to a sink is 573 um. After
+the builder, the stage gave 752 leaf drivers ``sg13g2_buf_4``, added 81 leaf
+buffers for far registers and 34 clones for the fanout limit, and made 21
+drivers one size stronger. The port leaf step then tried 16 leaves, moved 14
+of them to other nodes and made 9 of them one size stronger, and one more
+driver was made stronger after it. The fix stage and the closing round
+buffered no clock pin. The final netlist holds these clock buffers:
+
+.. list-table:: Clock buffers, run 024
    :header-rows: 1
 
    * - tree
      - buffers
    * - ``clk_cell``, tree, clones and leaf buffers
-     - 1,925 (1,368 ``sg13g2_buf_4``, 535 ``sg13g2_buf_8``, 22
+     - 1,925 (1,358 ``sg13g2_buf_4``, 545 ``sg13g2_buf_8``, 22
        ``sg13g2_buf_16``), 34 of them clones for the fanout limit and 81
        leaf buffers for far registers
    * - ``clk_cell``, balancing
-     - 67 ``sg13g2_buf_8``
+     - 56 ``sg13g2_buf_8``
    * - ``clk_cell``, SRAM branches
      - 4 ``sg13g2_buf_16``, one a channel
    * - ``clk_ring``
      - 52 (42 ``sg13g2_buf_4``, 10 ``sg13g2_buf_8``)
 
-No clock buffer drives more than 8 loads. Of the 22 ``sg13g2_buf_16``, 19
-are drivers made stronger and 3 sit on the ``clk_cell`` port net ahead of the
-tree, where the placement stage's repair buffered it as a long wire. A leaf
-driver of the free tree clocks 6.0 registers on average, and one below a
-clock gate 4.8.
+Against run 021, ten ``sg13g2_buf_4`` drivers became ``sg13g2_buf_8`` and 11
+balancing buffers are gone. No clock buffer drives more than 8 loads. Of the
+22 ``sg13g2_buf_16``, 19 are drivers made stronger and 3 sit on the
+``clk_cell`` port net ahead of the tree, where the placement stage's repair
+buffered it as a long wire. A leaf driver of the free tree clocks 6.0
+registers on average, and one below a clock gate 4.8.
 
 The insertion delays below are measured on the extracted final layout with
 propagated clocks and without the OCV derates. Port registers are those that
-capture a timed input or launch a timed output.
+capture a timed input or launch a timed output (246). Sign-off also counts
+the registers at the scan ports, 260 in all.
 
-.. list-table:: Insertion delay in ns, run 021
+.. list-table:: Insertion delay in ns, run 024
    :header-rows: 1
 
    * - sinks
@@ -1360,72 +1375,121 @@ capture a timed input or launch a timed output.
      - fast mean
    * - ``clk_cell`` registers
      - 7,896
-     - 3.338
-     - 4.691
-     - 1.353
-     - 3.820
-     - 1.378
-     - 1.931
-     - 0.553
-     - 1.581
+     - 3.138
+     - 4.377
+     - 1.239
+     - 3.730
+     - 1.366
+     - 1.802
+     - 0.436
+     - 1.542
    * - ``clk_cell`` port registers
      - 246
-     - 3.541
-     - 4.095
-     - 0.554
-     - 3.685
-     - 1.451
-     - 1.692
-     - 0.241
-     - 1.509
+     - 3.634
+     - 4.027
+     - 0.393
+     - 3.734
+     - 1.469
+     - 1.682
+     - 0.212
+     - 1.522
    * - ``clk_cell`` SRAM clock pins
      - 8
-     - 2.602
-     - 3.174
-     - 0.572
-     - 2.919
-     - 1.129
-     - 1.317
-     - 0.188
-     - 1.248
+     - 2.593
+     - 3.059
+     - 0.465
+     - 2.876
+     - 1.123
+     - 1.278
+     - 0.155
+     - 1.219
    * - ``clk_ring`` registers
      - 340
-     - 0.690
-     - 0.745
-     - 0.055
-     - 0.712
-     - 0.272
-     - 0.295
-     - 0.023
+     - 0.653
+     - 0.711
+     - 0.057
+     - 0.677
+     - 0.257
      - 0.281
+     - 0.024
+     - 0.268
 
-The SRAM clock pins lead the mean register arrival by 0.902 ns at the slow
-corner (0.647 to 1.219 ns over the eight pins) and by 0.333 ns at the fast
-corner (0.264 to 0.452 ns), against the planned 0.8 and 0.35 ns. The tree
+The SRAM clock pins lead the mean register arrival by 0.854 ns at the slow
+corner (0.671 to 1.136 ns over the eight pins) and by 0.324 ns at the fast
+corner (0.264 to 0.419 ns), against the planned 0.8 and 0.35 ns. The tree
 stage picks each branch's tap on estimated parasitics, where the leads were
-0.798 to 0.957 ns. On the extracted layout channel 1 (banks 2 and 3) gets
-only 0.647 ns and channel 3 (banks 6 and 7) 1.219 ns.
+0.798 to 0.871 ns at slow and 0.246 to 0.355 ns at fast. On the extracted
+layout channel 0 (banks 0 and 1) gets only 0.671 ns at slow and channel 3
+(banks 6 and 7) 1.136 ns. At fast the smallest lead is channel 1's
+(0.264 ns).
 
-The tree stage met the transition target (at most 0.129 ns at slow, on bank
-0's ``A_CLK``, and no clock pin above 0.150 ns) and the fanout limit, but it
-missed the spread target. On placement parasitics the ``clk_cell`` registers
-spread from 3.947 to 5.177 ns at slow, which is 1.23 ns against the target of
-1.0 ns, and on the extracted layout they spread 1.353 ns (1.505 ns in run
-015). Both are misses. The write queue, whose words were the latest in run 015
-at up to 4.602 ns, now arrives between 3.445 and 3.960 ns, since its gates
-have copies. The late end is now the map entries. Every one of the 601
-registers later than 4.4 ns at slow belongs to a map entry, most of them to
-the shadow copies of entries 0, 4, 6, 7, 9 and 11, and without the map entries
-the spread on the extracted layout would be 0.757 ns. The latest of them also
-miss the insertion target of about 4.5 ns (5.177 ns at the tree stage, 4.691
-ns on the extracted layout), while the port registers, which set the output
-budget, arrive by 4.095 ns.
+.. list-table:: SRAM lead over the mean register arrival in ns, run 024
+   :header-rows: 1
 
-The ``clk_ring`` tree now stays in the west end. Of its 340 registers, 338
+   * - channel, banks
+     - tree stage, slow
+     - extracted, slow
+     - tree stage, fast
+     - extracted, fast
+   * - 0, banks 0 and 1
+     - 0.836
+     - 0.671
+     - 0.348
+     - 0.271
+   * - 1, banks 2 and 3
+     - 0.871
+     - 0.823
+     - 0.278
+     - 0.264
+   * - 2, banks 4 and 5
+     - 0.824
+     - 0.786
+     - 0.355
+     - 0.340
+   * - 3, banks 6 and 7
+     - 0.798
+     - 1.136
+     - 0.246
+     - 0.419
+
+The tree stage met the transition target (at most 0.122 ns at slow, on bank
+7's ``A_CLK``, and no clock pin above 0.150 ns) and the fanout limit, but it
+missed the spread target again. On placement parasitics the ``clk_cell``
+registers spread from 3.947 to 5.033 ns at slow, which is 1.086 ns against
+the target of 1.0 ns (1.230 ns in run 021), and on the extracted layout they
+spread 1.239 ns (1.353 ns in run 021). Both are misses. The late end is
+still the map entries. All 52 registers later than 4.2 ns at slow belong to
+map entries, 35 of them to the shadow copy of entry 7, which holds the
+latest at 4.377 ns. The early end is now one write queue word. The 32
+cell bits of ``write_queue.storage[1]`` in the north-west corner arrive
+between 3.138 and 3.316 ns, and those of the other three words between
+3.433 and 3.462 ns. Without the map entries the spread on the extracted
+layout would still be 1.002 ns, from that word to the memory controller's
+write data registers (4.139 ns). The latest registers meet the insertion
+target of about 4.5 ns on the extracted layout (4.377 ns) but not at the
+tree stage (5.033 ns), and the port registers, which set the output budget,
+arrive by 4.027 ns.
+
+The port registers met the tree stage's target. On placement parasitics the
+260 that sign-off counts lay between -0.146 and +0.344 ns of the mean at
+slow, the latest being ``cell_in.hold_data[20]``, one of the input
+registers that the leaf step moved. On the extracted layout the furthest
+one at slow is an early one, the write queue cell bit
+``write_queue.storage[1].value[12]`` behind its gate's copy in the
+north-west corner, the latest of the early word's cell bits. Sign-off reads
+it at 3.316 ns against a mean of 3.730 ns, so 0.414 ns before the mean,
+within the limit of 0.5 ns. This register moved about 0.27 ns from the tree stage to the extracted layout. The tree stage's
+target of 0.35 ns assumes a move of about 0.07 ns, as run 021's map entry
+register made, so a port register near that target that moved this far
+would miss the limit. At the typical and fast corners the furthest is
+``cell_in.hold_data[2]``, 0.194 and 0.139 ns after the mean.
+
+The ``clk_ring`` tree stays in the west end. Of its 340 registers, 338
 are the ring slave's and 2 form the ring's reset synchronizer beside the
 ``rst_ring_n`` pin. In the final layout 337 of the ring slave's registers are
 in the strip, and one (``hold_addr[6]``) sits in the row just south of it,
-still in the west end column.
+still in the west end column. The ``clk_ring`` port registers lie within
+0.033 ns of their mean at slow.
 
 Timing budgets
 --------------
