@@ -56,16 +56,16 @@ bloater_fdi_eco,bench_sink_stop_pipe0_cycles_to_stall,11175
 bloater_fdi_eco,bench_sink_stop_pipe0_other_cells,9
 bloater_fdi_eco,bench_sink_stop_pipe3_cycles_to_stall,9
 bloater_fdi_eco,bench_sink_stop_pipe3_other_cells,12
-bloater_fdi_eco,cell_area_um2,1.03782e+06
+bloater_fdi_eco,cell_area_um2,1.03465e+06
 bloater_fdi_eco,core_area_um2,8.90915e+06
 bloater_fdi_eco,die_area_um2,9.07504e+06
-bloater_fdi_eco,excepted_endpoints,14524
+bloater_fdi_eco,excepted_endpoints,14528
 bloater_fdi_eco,exceptions,16
-bloater_fdi_eco,hold_slack_ns,0.020324
+bloater_fdi_eco,hold_slack_ns,0.02133
 bloater_fdi_eco,max_delays_ns,51.428
 bloater_fdi_eco,period_ns,11.428
-bloater_fdi_eco,power_mw,32.9022
-bloater_fdi_eco,setup_slack_ns,0.13876
+bloater_fdi_eco,power_mw,32.8327
+bloater_fdi_eco,setup_slack_ns,0.081294
 bloater_fdi_eco,synth_cells,48766
-bloater_fdi_eco,timed_endpoints,49851
-bloater_fdi_eco,wire_length_um,5.68354e+06
+bloater_fdi_eco,timed_endpoints,49853
+bloater_fdi_eco,wire_length_um,5.68121e+06
