@@ -123,17 +123,18 @@ ideal supplies at the feed points, is:
 
    * - rail
      - run 024, 84 MHz, 31.6 mW
-     - run 024 ECO, 87.5 MHz
+     - run 024 ECO, 87.5 MHz, 32.8 mW
    * - VSS
      - 0.048% (0.57 mV)
-     - not yet measured
+     - 0.050% (0.60 mV)
    * - VDD
      - 0.038% (0.46 mV)
-     - not yet measured
+     - 0.040% (0.48 mV)
 
 The power is the typical corner's at the sustained workload. Of the 31.6 mW
 of run 024 at 84 MHz, the clock network takes 9.1 mW and the SRAMs 4.7 mW.
-The ECO's power and drop are not yet measured.
+At 87.5 MHz after the ECO the block takes 32.8 mW, of which the clock
+network takes 9.4 mW and the SRAMs 4.9 mW.
 
 Clocks
 ------
@@ -165,9 +166,7 @@ inputs and launch the ``in_ready``, ``pipe<k>_*`` and ``ring_out_*``
 outputs, sit within the range shown. Sign-off holds every port register,
 scan ports included (260 for ``clk_cell``), within 0.5 ns of the mean,
 and the block's share of each budget covers that. The furthest is 0.414 ns
-from the mean at the slow corner in run 024. Sign-off's figure for the ECO
-is not yet recorded, but its clock arrivals differ from the base's by 1 ps
-at most.
+from the mean at the slow corner in run 024, in both databases.
 
 .. list-table:: Insertion delay in ns, run 024, propagated clocks on the extracted layout without OCV derates
    :header-rows: 1
@@ -454,19 +453,19 @@ What differs between the databases
      - 87.5 MHz, run 024 ECO
    * - sign-off verdict
      - PASS
-     - not yet recorded
+     - PASS
    * - ``clk_cell`` period
      - 11.904 ns
      - 11.428 ns (setup uncertainty kept at 0.357 ns)
    * - standard cells without fill
      - 57,714
-     - 57,715
+     - 57,714
    * - cells touched by the ECO
      -
-     - 6 in one round: 1 buffer added, 5 cells resized (limit 1,731)
+     - 5 in one round, all resized (limit 1,731)
    * - worst ``clk_cell`` setup, ``func``, slow
      - +0.042 ns
-     - +0.027 ns
+     - +0.081 ns
    * - worst ``clk_cell`` hold, ``func``, fast
      - +0.021 ns
      - +0.021 ns
@@ -478,24 +477,22 @@ What differs between the databases
      - ``clk_cell`` +16.268 and +0.021 ns, ``clk_ring`` +12.987 and +0.085 ns
    * - power at the workload
      - 31.6 mW (clock 9.1 mW, SRAMs 4.7 mW)
-     - not yet measured
+     - 32.8 mW (clock 9.4 mW, SRAMs 4.9 mW)
    * - IR drop, VSS and VDD
      - 0.048% and 0.038%
-     - not yet measured
+     - 0.050% and 0.040%
 
 The slacks in the table come from ``make clock-slack``'s script on the
 extracted layouts, with the sign-off constraints and derates, and the
-base's ``clk_cell`` slacks equal those of its sign-off. The ECO's sign-off
-is not yet recorded, so its verdict, power and drop are not yet measured.
+``clk_cell`` slacks of both databases equal those of their sign-offs.
 
-The ECO round's own log counts 1 cell added, 5 resized and none moved
-(``round 1: cells added 1, resized 5, moved 0``). The touch count on the
-round's DEF finds the same 6 cells, and 3 of the 5 resized ones also moved,
-since the round's legalizer shifted them when they grew. It counts each of
-them once, as resized. The base's netlist is proved equivalent to the
-synthesized netlist (run 024). The ECO's equivalence and sign-off's frozen
-check, which compares its logic, clock tree, pins and outline with the
-base's, are not yet recorded.
+The ECO round's own log counts 5 cells resized and none added or moved
+(``round 1: cells added 0, resized 5, moved 0``). The touch count on the
+round's DEF finds the same 5 cells, and 3 of them also moved, since the
+round's legalizer shifted them when they grew. It counts each of them
+once, as resized. Both netlists are proved equivalent to the synthesized
+netlist (run 024), and sign-off's frozen check found no change to the
+ECO's logic, clock tree, pins and outline against the base's.
 
 Rules for the neighbours
 ------------------------
@@ -526,15 +523,18 @@ Known limits and what was not checked
   ``sg13g2_buf_2`` on two SRAM write nets, whose routed slew then broke the
   SRAM inputs' limit (1.587 ns at ``bank[1]`` pin ``A_DIN[16]``). The round
   has used strong buffers only since then. The SRAM input slew of run 024's
-  ECO is not yet measured.
+  ECO passed sign-off's slew limit, its worst input at 0.414 ns against
+  0.595 ns at slow (``bank[6]`` pin ``A_BM[63]``). Run 024's first start
+  did not: its closing round's electrical repair gave ``bank[5]`` pin
+  ``A_DIN[43]`` a delay cell as its driver (1.247 ns), and neither round
+  runs that repair any more.
 * The kit's extra DRC rule decks are left out of every sign-off run, as the
   sign-off configuration leaves them out in a design above 10,000 cells.
   They ran once, on release 1.0's GDS of the 87.5 MHz database, and all 862
   rules of the main and extra decks, the latch-up decks LU.a, LU.c, LU.d
   and LU.d1 included, found no marker (run 011, fourth start). They have
   not been run on run 024's GDS. Sign-off ran the 590 rules of the main
-  decks with no marker on run 024's base, and its run on the ECO is not
-  yet recorded.
+  decks with no marker on both of run 024's databases.
 * The density rules are not checked, because the block draws no metal fill.
   The chip's fill and its own DRC run must cover the block's area.
 * The SRAMs are the kit's black boxes in DRC and LVS, so their insides are

@@ -1157,7 +1157,8 @@ the slow ones: 2.8 fF at a register's ``CLK``,
    * - SRAM branch, one a channel
      - ``sg13g2_buf_16``
      - two A_CLK pins and about 525 um of wire
-     - 0.129 ns at worst in run 021 (0.17 ns with ``sg13g2_buf_8``, run 020)
+     - 0.122 ns at worst at the tree stage of run 023 (0.17 ns with
+       ``sg13g2_buf_8``, run 020)
 
 A ``sg13g2_buf_4`` gives about 1.4 ps of transition per fF at the slow corner
 and a ``sg13g2_buf_8`` about 0.7 ps. So a leaf of eight registers needs no

@@ -65,3 +65,92 @@ folder, in a clone of that commit (``make final views eco eco-views`` from
 The final stage read setup +0.042 ns and hold +0.021 ns on its own
 extraction.
 
+The base's sign-off ran with ``--record`` at commit 2a3086b, whose
+committed base views came from this start (``signoff run
+signoff/bloater_fdi.toml --record -j 6``, 04:37 to 05:07):
+
+.. code-block:: text
+
+   SIGNOFF PASS bloater_fdi: 30 passed; not applicable: frozen, levels, faults, record
+
+The ECO round on this base made the same repair as the first start's
+closing round: its ``repair_design`` put an ``sg13g2_dlygate4sd3_1`` on
+bank 5's ``A_DIN[43]`` net, and the ECO's sign-off failed electrical with
+the same 1.247 ns. That sign-off was stopped, and commit 8a7d6eb takes
+``repair_design`` out of the ECO round too. The ECO was then made again on
+the same base (``make eco eco-views``, with the base's closing round and
+final stage held by ``make -o``, since their behaviour did not change):
+
+.. code-block:: text
+
+   round 1: cells added 0, resized 5, moved 0, nets to reroute 11
+
+The ECO's sign-off ran with ``--record`` at commit a8aa94e, whose
+committed ECO views came from this ECO (``signoff run
+signoff/bloater_fdi_eco.toml --record -j 10``, 05:14 to 05:42):
+
+.. code-block:: text
+
+   SIGNOFF PASS bloater_fdi_eco: 31 passed; not applicable: levels, faults, record
+
+While it ran, a ``make eco-touched`` in the same build folder, at the
+commit that changed the round script, rebuilt the closing round, the final
+stage and the ECO from 05:14 to 05:37, since the round script is an input
+of both. The rebuilt GDS of each database equals the one that its sign-off
+read, record for record apart from the GDS header dates, and the closing
+round repeated its log line. The touch count on the rebuilt ECO:
+
+.. code-block:: text
+
+   round 1: 5 cells touched (0 added, 0 removed, 5 resized of which 3 also moved, 0 moved only)
+   pass: 5 cells touched in all rounds, limit 1731 (3% of 57714 standard cells at the start)
+
+.. list-table:: Run 024 against run 021, sign-off figures
+   :header-rows: 1
+
+   * - figure
+     - run 021
+     - run 024
+   * - setup, func, slow / fast
+     - +0.174 / +4.431 ns
+     - +0.042 / +4.269 ns
+   * - hold, func, slow / fast
+     - +0.057 / +0.020 ns
+     - +0.061 / +0.021 ns
+   * - setup, shift, slow / fast
+     - +13.168 / +16.782 ns
+     - +12.987 / +16.724 ns
+   * - port skew, ``clk_cell``, slow / typical / fast
+     - 0.662 / 0.414 / 0.273 ns
+     - 0.414 / 0.194 / 0.139 ns
+   * - insertion spread, ``clk_cell`` registers, slow
+     - 1.353 ns
+     - 1.239 ns
+   * - worst clock-pin transition, typical
+     - 84.6 ps
+     - 85.8 ps
+   * - power at the workload, 84 MHz (clock)
+     - 31.618 mW (9.116)
+     - 31.552 mW (9.052)
+   * - IR drop, worst rail
+     - 0.050% (0.605 mV)
+     - 0.048% (0.572 mV)
+   * - placed cells, utilization
+     - 57,905, 55.8%
+     - 57,714, 55.8%
+   * - balancing (delay) buffers, hold buffers (delay cells)
+     - 67, 1,704
+     - 56, 1,528
+   * - ECO at 87.5 MHz: setup slow / fast, hold slow / fast
+     - +0.139 / +4.169, +0.057 / +0.020 ns
+     - +0.081 / +4.008, +0.061 / +0.021 ns
+   * - ECO power (clock), cells touched
+     - 32.902 mW (9.49), 8
+     - 32.833 mW (9.423), 5
+
+The project's own checks ran on this start's databases one by one, outside
+``make signoff``: the targets, TopMetal2, scan shift and four-state reset
+checks and the views check, each with its seen-to-fail run, all passed; the
+ECO touch count and its seen-to-fail run passed on the rebuilt ECO, and the ECO views check passed on its sign-off report. No ``make signoff``
+ran in one piece on these databases, and neither the ``--release`` runs nor
+the kit's extra DRC decks ran on them.

@@ -250,3 +250,25 @@ recorded sign-off run, as ``signoff run --record`` wrote them.
      -
      -
      - furthest port register +0.375 ns at the tree stage (+0.594 in run 021); patch proposed (``runs/022_gate_balance.rst``)
+   * - 023
+     - 1a43dee
+     - clean ``make signoff`` with both tree-stage steps, stopped before the
+       ECO
+     - -0.090
+     - -0.098
+     - +0.021
+     - 0
+     - 0 (main decks)
+     - 55.8% utilization
+     - port skew 0.414 ns at slow (passes); base SIGNOFF FAIL on the setup miss left by the fix stage's last reroute (``runs/023_port_registers.rst``)
+   * - 024
+     - 7931c95, 6b798cf and 8a7d6eb on run 023's build
+     - closing round, final stage, ECO, views and both sign-offs with
+       ``--record``
+     - +0.042 (ECO +0.081)
+     - 0
+     - +0.021 (ECO +0.021)
+     - 0
+     - 0 (main decks)
+     - 55.8% utilization
+     - base SIGNOFF PASS, ECO SIGNOFF PASS; 31.6 mW, clock 9.05 mW; first start failed electrical on a delay cell from the closing round's repair_design (``runs/024_closing_round.rst``)

@@ -16,20 +16,31 @@ with their read registers in the channels between the pairs, and the logic
 sits in the band below. The pins are drawn as ticks on their edges
 (`make doc-picture`).
 
-## Release 1.1 (in progress, not signed off)
+## Release 1.1 (candidate signed off, not yet declared)
 
 Release 1.1 is the next base: the same frozen RTL with a clock network that
 costs much less power, built the way the next stepping's database would be.
-Its base and its 87.5 MHz ECO were built from a clean checkout in run 021
-(commit 9e000b1, whose flow is the one at the head of this branch), with
-`make signoff` at 8 threads in 3 h 41 min beside other runs. It ended
-`14 passed, 3 failed`. Two of the failures were expected, since that
-checkout still held release 1.0's views, feed points and recorded figures,
-which were renewed from the run afterwards. The third is real: in both
-databases one port register of 260 lies 0.662 ns from the mean clock
-arrival at the slow corner, where the limit is 0.5 ns (`signoff/pending`).
-Release 1.1 is therefore not declared, and release 1.0 stays the signed-off
-release.
+Its candidate was built from a clean checkout of commit 1a43dee in run 023
+(`make signoff` at 8 threads) and finished in run 024, which added a
+closing round at 84 MHz after the fix stage (commits 7931c95 and 6b798cf)
+and made the final stage, the 87.5 MHz ECO (commit 8a7d6eb), the hand-off
+views and both sign-offs in a copy of run 023's build folder.
+
+- 84 MHz base: SIGNOFF PASS, 30 checks (`signoff run signoff/bloater_fdi.toml
+  --record`, run 024, at commit 2a3086b).
+- 87.5 MHz ECO: SIGNOFF PASS, 31 checks (`signoff run signoff/bloater_fdi_eco.toml
+  --record`, run 024, at commit a8aa94e).
+- The project's own checks on run 024's databases: targets, TopMetal2, scan shift, four-state
+  reset, both views checks and the ECO touch count, each with its
+  seen-to-fail run, all passed (run one by one, not in one `make signoff`).
+
+The committed views, IR feed points and recorded figures are run 024's,
+and the flow at this branch's head is the one that built them (commit
+8a7d6eb). Release 1.1 is not declared yet. Its last steps are still open: one clean
+`make signoff` in one piece at the release commit (run 023 was clean, but
+its base missed setup by 0.090 ns before the closing round existed), both
+`--release` runs on that run's databases, and the kit's extra DRC decks on
+its ECO GDS. Release 1.0 stays the signed-off release until then.
 
 What changed from 1.0, and why:
 - The clock trees are sized from their loads (`sg13g2_buf_8` tree levels,
@@ -39,6 +50,16 @@ What changed from 1.0, and why:
   buffered no clock pin.
 - Each clock gate whose registers lie in groups far apart gets a copy for
   each group (the write queue's four words, run 018).
+- The tree stage takes balancing buffers off clock gates whose registers
+  are all late, and moves the leaves of port registers far from the mean
+  arrival to earlier nodes of their own tree (runs 022 and 023). Run 021's
+  base had missed sign-off's port skew limit with a map entry's register
+  0.662 ns from the mean at slow; run 024's furthest port register lies
+  0.414 ns from it.
+- A closing round at 84 MHz repairs what the routed block still misses
+  after the fix stage, with the clock tree held (run 024). Neither it nor
+  the ECO round runs electrical repair any more, since that put a delay
+  cell on an SRAM data input in run 024's first start.
 - The ring slave's cells sit in a strip along the west edge beside the ring
   pins, so the `clk_ring` tree stays there (0.033 ns of skew at its port
   registers at slow, 0.139 ns in release 1.0).
@@ -47,34 +68,35 @@ What changed from 1.0, and why:
   0.60, since 0.55 diverged on that outline (run 021, first start).
 - The views stage writes its models in a fixed order, and the views check
   reads each hand-off SDC alone and holds it to sign-off's port slack.
-- The IR feed points are renewed from run 021 (815 VDD and 815 VSS), and the
-  committed views come from run 021's databases.
+- The IR feed points (815 VDD and 815 VSS) and the committed views come from
+  run 024's databases, and `runs/signoff.csv` from its sign-offs.
 - The sign-off configurations carry the release's power goals (35.0 mW at
   84 MHz, 36.5 mW after the ECO).
 
-| figure | release 1.0 (run 017) | run 021 |
+| figure | release 1.0 (run 017) | run 024 |
 |---|---|---|
 | power at the workload, 84 MHz | 40.0 mW | 31.6 mW (goal 35.0) |
-| of which the clock network | 17.26 mW | 9.12 mW |
-| power after the 87.5 MHz ECO | 41.6 mW | 32.9 mW, clock 9.49 mW (goal 36.5) |
-| clock buffers, `clk_cell` | 1,957 `sg13g2_buf_16`, 140 `sg13g2_buf_4` from the fix stage, 4 `sg13g2_buf_8` | 1,368 `sg13g2_buf_4`, 602 `sg13g2_buf_8`, 26 `sg13g2_buf_16`, none from the fix stage |
+| of which the clock network | 17.26 mW | 9.05 mW |
+| power after the 87.5 MHz ECO | 41.6 mW | 32.8 mW, clock 9.42 mW (goal 36.5) |
+| clock buffers, `clk_cell` | 1,957 `sg13g2_buf_16`, 140 `sg13g2_buf_4` from the fix stage, 4 `sg13g2_buf_8` | 1,358 `sg13g2_buf_4`, 605 `sg13g2_buf_8`, 26 `sg13g2_buf_16`, none from the fix stage |
 | clock buffers, `clk_ring` | 78 `sg13g2_buf_16` | 42 `sg13g2_buf_4`, 10 `sg13g2_buf_8` |
-| balancing and hold buffers | 70 and 1,654 | 67 and 1,704 |
-| insertion spread, `clk_cell`, slow | 1.505 ns | 1.353 ns |
-| worst clock-pin transition, typical | 113.2 ps | 84.6 ps |
-| furthest port register from the mean, slow | 0.281 ns | 0.662 ns (limit 0.5) |
-| setup, func, slow / fast | +0.098 / +4.297 ns | +0.174 / +4.431 ns |
-| hold, func, slow / fast | +0.143 / +0.022 ns | +0.057 / +0.020 ns |
-| ECO at 87.5 MHz, setup slow / fast, hold slow / fast | +0.059 / +4.036, +0.143 / +0.022 ns | +0.139 / +4.169, +0.057 / +0.020 ns; the same port skew miss, since the ECO keeps the tree |
-| ECO cells touched | 11 of 1,742 | 8 of 1,737 (1 added, 7 resized) |
-| placed cells, utilization | 58,073, 56.4% | 57,905, 55.8% |
+| balancing and hold buffers | 70 and 1,654 | 56 and 1,528 |
+| insertion spread, `clk_cell`, slow | 1.505 ns | 1.239 ns (target 1.0) |
+| worst clock-pin transition, typical | 113.2 ps | 85.8 ps |
+| furthest port register from the mean, slow | 0.281 ns | 0.414 ns (limit 0.5) |
+| setup, func, slow / fast | +0.098 / +4.297 ns | +0.042 / +4.269 ns |
+| hold, func, slow / fast | +0.143 / +0.022 ns | +0.061 / +0.021 ns |
+| ECO at 87.5 MHz, setup slow / fast, hold slow / fast | +0.059 / +4.036, +0.143 / +0.022 ns | +0.081 / +4.008, +0.061 / +0.021 ns |
+| ECO cells touched | 11 of 1,742 | 5 of 1,731 (5 resized, 3 of them also moved) |
+| placed cells, utilization | 58,073, 56.4% | 57,714, 55.8% |
 | die | 9,074,308 um2 | 9,075,035 um2 (the outline at RTL freeze) |
-| IR drop, worst rail | 0.061% (0.74 mV) | 0.050% (0.61 mV), also at the renewed 815 and 815 feed points |
+| IR drop, worst rail | 0.061% (0.74 mV) | 0.048% (0.57 mV), at the 815 and 815 feed points |
 
 Records: `runs/019_power_breakdown.rst`, `runs/020_tree_design.rst`,
-`runs/021_new_base.rst`, `runs/022_gate_balance.rst`. The specification's floorplan, grid and clock
-sections describe run 021's build. The integration notes still describe
-release 1.0.
+`runs/021_new_base.rst`, `runs/022_gate_balance.rst`,
+`runs/023_port_registers.rst`, `runs/024_closing_round.rst`. The
+specification's floorplan, grid and clock sections and the integration
+notes describe run 024's build.
 
 ## Release 1.0
 
@@ -201,29 +223,30 @@ Closed:
 - The outline is pinned in the floorplan stage, the ring slave is held in
   the west end, and the write queue's gates are copied per register group,
   all in the base of run 021.
+- The port skew miss of run 021 is mended at the tree stage (runs 022 and
+  023): every port register lies within 0.414 ns of the mean arrival at
+  slow in run 024, against sign-off's 0.5 ns, and the pending rows are gone.
+- The fix stage's last reroute can undo its last repair (run 023). A
+  closing round at 84 MHz on the routed block repairs the rest (run 024).
 - The input stall after a lone 32K symbol stands in `signoff/pending` as the
   project's own row.
 
 Open:
-- Release 1.1's base misses sign-off's port skew limit on one register
-  (0.662 ns against 0.5 at slow, `signoff/pending`). The map entries' gated
-  registers arrive 0.4 to 0.6 ns after the free ones, because the tree
-  builder balances the clock gates' pins rather than their registers. The
-  fix is a balancing step at the tree stage. One such step, tried at the
-  tree stage and global route, brought the furthest port register from
-  +0.594 to +0.375 ns at the tree stage (`runs/022_gate_balance.rst`, with
-  its patch); it needs another base and its sign-off.
-- After that: both databases' sign-off on the new base, one clean
-  `make signoff` at the release commit, both `--release` runs, the kit's
-  extra DRC decks on the 1.1 GDS, the integration notes for 1.1, and the
-  Release 1.1 declaration.
+- Release 1.1's declaration. Its candidate (run 024) got SIGNOFF PASS at
+  84 MHz and SIGNOFF PASS at 87.5 MHz, but no clean `make signoff` of the
+  release commit has run in one piece: run 023 was clean, and its base
+  missed setup before the closing round existed. Still to run at the
+  release commit: that clean `make signoff`, both `--release` runs on its
+  databases and the kit's extra DRC decks on its ECO GDS.
 - The clock structure's target of 1.0 ns of insertion spread at slow is
-  missed (1.23 ns at the tree stage, 1.353 ns extracted, run 021); without
-  the map entries it is 0.76 ns.
+  missed (1.086 ns at the tree stage, 1.239 ns extracted, run 024).
 - The gated nets are not clustered into leaves. The builder's H-trees keep
   them, with each end driving about 5 registers from a `sg13g2_buf_4`;
   clustering them before the builder ran made it add 161 balancing buffers
   (run 020).
+- The tree stage's port-register step adds about 15 minutes to the stage
+  (21 minutes in all in run 023), since each trial estimates the whole
+  block's parasitics again.
 
 Known limits and weaknesses:
 - A 32K subframe that ends on a lone symbol stalls the input while that
