@@ -276,4 +276,4 @@ did not. It is listed here with the same columns.
        from the mean to other nodes of their own tree (specification, clock
        structure). The tree stage's target for them is 0.35 ns at slow.
      - the tree stage's port register report and sign-off's clocks check,
-       run 023
+       runs 023 and 024 (0.414 ns at slow)

@@ -78,7 +78,7 @@ What changed from 1.0, and why:
 | power at the workload, 84 MHz | 40.0 mW | 31.6 mW (goal 35.0) |
 | of which the clock network | 17.26 mW | 9.05 mW |
 | power after the 87.5 MHz ECO | 41.6 mW | 32.8 mW, clock 9.42 mW (goal 36.5) |
-| clock buffers, `clk_cell` | 1,957 `sg13g2_buf_16`, 140 `sg13g2_buf_4` from the fix stage, 4 `sg13g2_buf_8` | 1,358 `sg13g2_buf_4`, 605 `sg13g2_buf_8`, 26 `sg13g2_buf_16`, none from the fix stage |
+| clock buffers, `clk_cell` | 1,957 `sg13g2_buf_16`, 140 `sg13g2_buf_4` from the fix stage, 4 `sg13g2_buf_8` | 1,358 `sg13g2_buf_4`, 601 `sg13g2_buf_8` (56 balancing), 26 `sg13g2_buf_16`, none from the fix stage |
 | clock buffers, `clk_ring` | 78 `sg13g2_buf_16` | 42 `sg13g2_buf_4`, 10 `sg13g2_buf_8` |
 | balancing and hold buffers | 70 and 1,654 | 56 and 1,528 |
 | insertion spread, `clk_cell`, slow | 1.505 ns | 1.239 ns (target 1.0) |
