@@ -230,7 +230,10 @@ module fdi_demux #(
 
   // mask queue
   // The masks shift towards the head at each pop, so that the head and the
-  // masks behind it come straight from registers for the permission. Layer
+  // masks behind it come straight from registers for the permission. A pipe
+  // that is disabled loses its bit in every queued mask at once, so that
+  // its credits no longer hold the stream, while a pipe that is enabled gets
+  // its bit only in masks pushed from then on. Layer
   // and last are only needed at the head and stay in place in a ring of their
   // own. At one read a cycle the permission wants six words in the queue and
   // two more steps are still in the entries, so the queue holds nine words to
@@ -281,9 +284,12 @@ module fdi_demux #(
     end else begin
       fire_arrive <= issue_fire;
       fire_q <= fire_arrive;
+      for (int i = 0; i < MASK_DEPTH; i++) begin
+        queue_mask[i] <= queue_mask[i] & pipe_enable_q;
+      end
       if (fire_q) begin
         for (int i = 0; i < MASK_DEPTH - 1; i++) begin
-          queue_mask[i] <= queue_mask[i + 1];
+          queue_mask[i] <= queue_mask[i + 1] & pipe_enable_q;
         end
         read_pointer <= (read_pointer == QUEUE_BITS'(MASK_DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end

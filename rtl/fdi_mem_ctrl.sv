@@ -191,7 +191,7 @@ module fdi_mem_ctrl #(
   logic        accept;
 
   assign write_address = symbol_base[14:0] + write_gen_address;
-  assign write_distance = symbol_base - frontier + {1'b0, write_gen_address} + 16'd1;
+  assign write_distance = symbol_base - frontier + {1'b0, write_gen_address};
   assign write_room = symbol_odd ? (!symbol_in_place || read_passed) : free_room;
   assign write_wanted = stage_valid && !stage_place && write_gen_valid && write_room;
   assign wr_ready = !stage_valid || write_go;
@@ -474,12 +474,15 @@ module fdi_mem_ctrl #(
     end
   end
 
-  // Free space for a linear write is judged a cycle ahead, for the address after the
-  // current one. Both the frontier and the address only move forward, so the early answer
-  // is never too generous, and right after a placement the old address still errs low.
+  // Free space for a linear write is judged a cycle ahead, for the address that is
+  // current in the next cycle: the one after this write if it goes, else this one. Both
+  // the frontier and the address only move forward, so the early answer is never too
+  // generous, and right after a placement the old address still errs low.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       free_room <= 1'b0;
+    end else if (write_go) begin
+      free_room <= write_distance < RING_CELLS - 16'd1;
     end else begin
       free_room <= write_distance < RING_CELLS;
     end

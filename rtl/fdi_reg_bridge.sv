@@ -228,6 +228,9 @@ module fdi_reg_bridge #(
   end
 
   // handshake answer
+  // The answer has no reset. The ring side still sees the acknowledge of an
+  // access done before a cell reset for a few of its cycles, and reads the
+  // answer then, so it must keep its value through the reset.
   logic answer_error;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -236,8 +239,6 @@ module fdi_reg_bridge #(
       performed <= 1'b0;
       answer_error <= 1'b0;
       ack <= 1'b0;
-      ack_error <= 1'b0;
-      ack_rdata <= '0;
     end else begin
       captured <= access;
       performed <= captured;
@@ -246,11 +247,16 @@ module fdi_reg_bridge #(
       end
       if (performed) begin
         ack <= 1'b1;
-        ack_error <= answer_error;
-        ack_rdata <= read_value;
       end else if (!req_seen) begin
         ack <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (performed) begin
+      ack_error <= answer_error;
+      ack_rdata <= read_value;
     end
   end
 

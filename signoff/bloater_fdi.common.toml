@@ -58,7 +58,7 @@ reason = "the ring side holds the request words stable from before req rises unt
 [[crossing]]
 scheme = "qualified"
 from = ["reg_bridge.ack_rdata", "reg_bridge.ack_error"]
-reason = "the cell side holds the answer stable while ack is high, and the ring side reads it only behind the synchronized ack"
+reason = "the cell side loads the answer at the edge that raises ack and holds it, in registers without reset, until its next access, so it stays stable through a cell reset while the ring side reads it behind the synchronized ack"
 
 # Resets
 [[crossing]]
