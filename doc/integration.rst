@@ -547,10 +547,10 @@ Known limits and what was not checked
   structure, which the reference standard uses only at 32K. The requirements
   rule here.
 * A 32K subframe that ends on a lone symbol stalls the input while that
-  symbol is read out. The testbench measures 15,536 cycles for 27,000 cells
-  on the frozen RTL (run 024), against the interface's bound of
-  21,232. A fall from a complete 32K pair to 8K does not stall the input
-  (0 cycles).
+  symbol is read out, about 15,550 cycles for 27,000 cells (15,536 in the
+  ``early_close_32k`` run of run 024), within the bound of 2 N_lone - 32,768 = 21,232
+  that the specification derives. A fall from a complete 32K pair to 8K
+  does not stall the input (0 cycles).
 * The insertion delays above are nominal. The IR analysis assumes a via at
   every one of the 815 VDD and 815 VSS feed points of run 024, and no IR
   analysis was run with fewer.

@@ -158,8 +158,9 @@ memory cannot yet take the next write (no free cell, an in-place write waiting
 for the read of the cell's old value, or a full descriptor queue). A pipe that
 stops therefore stops the input once the memory is full.
 
-A cell that arrives before the first ``in_subframe_start`` after a commit is
-taken and dropped, and sets ``STATUS.NO_SUBFRAME``.
+A cell that arrives while no profile is active, from a cell reset until the
+first ``in_subframe_start`` after a commit, is taken and dropped, and sets
+``STATUS.NO_SUBFRAME``.
 
 Subframe profile and symbol length
 ----------------------------------
@@ -221,11 +222,16 @@ A cell covered by no entry is read from memory and dropped.
 Entries on different pipes may cover the same cell, and each of those pipes
 then receives it. When two or more enabled entries of one pipe cover the same
 cell, the lowest-numbered entry gives the cell its ``layer`` and ``last``, the
-cell is sent once, and ``STATUS.MAP_CONFLICT`` is set. Every entry still
-advances its own windows.
+cell is sent once, and ``STATUS.MAP_CONFLICT`` is set. The bit is set also
+when that pipe's ``PIPE_ENABLE`` bit is 0. Every entry still advances its own
+windows.
 
 A pipe whose bit in ``MODE.PIPE_ENABLE`` is 0 drops its cells and never stalls
-the stream.
+the stream. A write to ``PIPE_ENABLE`` takes effect on each pipe at one cell of
+the output order. A pipe whose bit is cleared receives no cell read from memory
+after the write is answered, though cells read before may still leave it. A
+pipe whose bit is set receives its cells from no later than the tenth cell read
+from memory after the write is answered.
 
 Cells leave in output order on every pipe. The block reads a cell from memory
 only when each pipe that must receive it has room for it, so a pipe that is
@@ -244,8 +250,10 @@ them and sets ``STATUS.COMMIT_PENDING``. At the next input cell with
 ``in_subframe_start`` the profile is taken, and that symbol is marked as the
 start of the new map. When the demultiplexer reaches the first output cell of
 that symbol, the map shadow is copied into the active map and
-``STATUS.COMMIT_PENDING`` clears. A subframe that started before that cell keeps
-the old map to its end, even if the input is already inside the next subframe.
+``STATUS.COMMIT_PENDING`` clears. It clears after the subframe start that takes
+the commit and before the first cell of that subframe is read from memory. A
+subframe that started before that cell keeps the old map to its end, even if
+the input is already inside the next subframe.
 
 While ``STATUS.COMMIT_PENDING`` is 1, writes to the profile and map registers and
 a further ``COMMAND.COMMIT`` are refused with status ERROR and change nothing.
@@ -260,13 +268,22 @@ cell every two cycles and delivers one cell every two cycles on average, through
 subframe boundaries and FFT size changes, for every symbol of at least half its
 FFT size's capacity (4,096, 8,192 or 16,384 cells), which holds for every
 data-cell count that the standard defines. A smaller count is deinterleaved
-correctly but more slowly. One case cannot keep that rate with 32,768 cells of
-storage and stalls the input: a subframe that ends on a lone even symbol of
-N_lone cells whose following symbols do not fit in the 32,768 - N_lone cells
-that are free, because a permuted read frees its cells only at its end. The
-input then waits until the lone symbol has been read. The specification
-derives the bound for each form of this case, and the bench measures the
-stall against it. A cell read from memory reaches its pipe
+correctly but more slowly. Two cases cannot keep that rate with 32,768 cells
+of storage and stall the input:
+
+* a subframe that ends on a lone even symbol of N_lone cells whose following
+  symbols do not fit in the 32,768 - N_lone cells that are free, because a
+  permuted read frees its cells only at its end. The input waits until the
+  lone symbol has been read;
+* a 32K subframe that ends on a complete pair whose odd symbol has N_O1 cells,
+  followed by a pair of a smaller FFT size whose odd symbol (N_o cells) is
+  larger than its even symbol (N_e cells). The input waits at the first cells
+  of that odd symbol for about N_O1 + N_o - N_e - 32,768 cycles when that is
+  positive, for example about 4,090 cycles after a 32K pair of 32,767 cells
+  for an 8K pair of 4,096 and 8,192 cells.
+
+The specification derives the bound for each case, and the bench measures
+the stall against it. A cell read from memory reaches its pipe
 port four cycles after its read is issued when its pipe's FIFO is empty and the
 sink is ready.
 
@@ -323,7 +340,10 @@ and the data word of a write, leaves unchanged.
        while ``COMMIT_PENDING``, or the cell domain is in reset
      - nothing changes; the data word of a read leaves unchanged
    * - BUSY
-     - an earlier access of this node has not finished
+     - an earlier access of this node has not finished. An access whose data
+       word comes 12 or more ``clk_ring`` cycles after the data word of this
+       node's previous access is never answered BUSY, with ``clk_cell`` at
+       35 MHz or faster.
      - nothing changes. If ``clk_cell`` is stopped or slower than 35 MHz an
        access can also miss the frame's latency and be answered BUSY while it
        still lands later.
@@ -407,7 +427,11 @@ block, 16 to 36.
 
 Reads of shadow registers return the shadow. Sticky status bits 7:0 are set by
 the events above and cleared by writing 1 to them or by ``COMMAND.CLEAR_STATUS``;
-an event in the same cycle as the clear wins.
+an event in the same cycle as the clear wins. An input event (bits 0, 1, 3, 4
+and 5) is set no later than the edge at which the block takes the next input
+cell after the cell that causes it, and ``MAP_CONFLICT`` is set before the
+conflicting cell is read from memory. ``PROFILE_ACTIVE`` is 1 from the subframe
+start that takes the first committed profile until the next cell reset.
 
 Requests that meet
 ------------------
@@ -429,7 +453,12 @@ Requests that meet
    * - a profile or map write while its subframe runs
      - lands in the shadow only; refused while ``COMMIT_PENDING``
    * - a ring access during a cell reset
-     - answered ERROR, nothing lands, and nothing is replayed after the reset
+     - answered ERROR, and nothing is replayed after the reset. An access that
+       was done before the reset began is answered OK instead, a read with the
+       value from before the reset, when its header leaves before the reset
+       has passed its synchronizer into ``clk_ring`` (two to three ``clk_ring``
+       edges after ``rst_cell_n`` falls). The reset clears whatever such a
+       write set.
    * - a ring frame during a ring reset
      - not forwarded and not answered; a write whose request the cell side had
        already seen lands whole, otherwise it does not land
@@ -440,7 +469,10 @@ Resets
 ------
 
 Both resets assert asynchronously and release through a two-stage synchronizer
-in their own clock domain. ``test_mode`` bypasses the synchronizers.
+in their own clock domain. ``test_mode`` bypasses the synchronizers. With
+``test_mode`` at 1 a frame for this node in the first three ``clk_ring`` cycles
+after ``rst_ring_n`` rises can be answered ERROR, because the cell-reset flag
+still passes its synchronizer.
 
 .. list-table::
    :header-rows: 1
@@ -460,11 +492,14 @@ in their own clock domain. ``test_mode`` bypasses the synchronizers.
    * - ``rst_ring_n``
      - 400 ns
      - the forwarding pipeline and the ring side of the handshake;
-       ``ring_out_valid`` low and ``ring_in_*`` ignored
+       ``ring_out_valid`` low and ``ring_in_*`` ignored. Words that arrive in
+       the first three ``clk_ring`` cycles after the release may be dropped
+       whole, and later words are forwarded.
      - the cell side keeps running; an access that it had already seen
        completes with the data held on the ring side
 
 Each minimum covers the two synchronizer stages of the slower clock, the
-longest handshake and a margin, and is derived in the specification. The first
-access after the release of either reset is handled normally. After a cell
-reset the input stays not ready until the host commits a profile.
+longest handshake and a margin, and is derived in the specification. An
+access that arrives from the fourth ``clk_ring`` cycle after the release of
+either reset is handled normally. After a cell reset the input stays not ready
+until the host commits a profile.

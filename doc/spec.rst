@@ -385,9 +385,9 @@ a cycle while the input is busy, which is what lets the memory drain a backlog.
        even symbol behind the odd symbol's linear read
      - none
    * - count rises
-     - the odd symbol's extra writes land in cells that E does not use. A larger
-       even symbol fills behind the older odd symbol's linear read, which frees
-       cells faster than the input fills them
+     - the odd symbol goes in place and its extra writes land in cells that E
+       does not use. A larger even symbol fills behind the older odd symbol's
+       linear read, which frees cells faster than the input fills them
      - none
    * - count falls
      - new symbols go into free space behind the older symbol's linear read,
@@ -396,9 +396,15 @@ a cycle while the input is busy, which is what lets the memory drain a backlog.
    * - 32K pair of 27,000 and 25,000 cells at a subframe end
      - 52,000 accesses in 50,000 cycles, with a read and a write each cycle
      - none
-   * - 32K to 8K at a complete pair
-     - the 8K symbols fill behind the 32K odd symbol's linear read
+   * - 32K to 8K or 16K at a complete pair, N_o <= N_e + 32,768 - N_O1
+     - the smaller symbols fill behind the 32K odd symbol's linear read
      - none
+   * - 32K to 8K or 16K at a complete pair, N_o > N_e + 32,768 - N_O1
+     - the 32K odd symbol (N_O1 cells) is still being read at the smaller odd
+       symbol's first cell, so that symbol can't go in place and waits for its
+       whole region
+     - about N_O1 + N_o - N_e - 32,768 cycles, at least that less delta for
+       any schedule
    * - early close, the next symbol does not fit in 32,768 - N_lone
      - the next symbol takes the free cells and waits for the end of the lone
        symbol's read
@@ -447,9 +453,14 @@ read at one a cycle while the input waits:
 
     stall = N_lone - 1.984 (32,768 - N_lone) = 2.984 N_lone - 65,024 cycles
 
-It is zero for N_lone up to 21,788. For N_lone = 27,000 it is 15,554 cycles,
-the schedule model with the real permutation gives 15,539, and the testbench
-measures 15,536 on the RTL. With reads that
+It is zero for N_lone up to 21,788. For N_lone = 27,000 it is 15,554 cycles.
+The real permutation and the bank waits move the stall by some tens of cycles
+with the lone symbol's start address and with the symbols that follow it. The
+schedule model gives 15,539 for a lone symbol at address 0 followed by one 32K
+symbol (the ``early_close_32k`` case), and 15,574 for a 32K subframe of three
+27,000-cell symbols followed by an 8K subframe of two 6,000-cell symbols. The
+testbench measures 15,534 in the ``early_close_32k`` run. The stall is
+therefore about 15,550 cycles for 27,000 cells. With reads that
 never lose a cycle it would be 15,461, so the bank rule now costs about 80
 cycles here, where the earlier rule (write first) cost about 720. The bound in
 the interface, 2 N_lone - 32,768 cycles (21,232 for 27,000), is the same sum
@@ -482,6 +493,56 @@ which no sequential generator produces. It would need an address table of
 and the requirements give the memory no room for it. With one 32K symbol of
 storage and one output cell a cycle, the wait is a conflict inside the
 requirements and a known limit of the block, not a design choice.
+
+A smaller pair after a 32K pair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A 32K subframe ends on a complete pair whose odd symbol O1 has N_O1 cells, and
+the next subframe starts with a pair of a smaller FFT size, E of N_e cells and
+O of N_o cells. O1 is complete when E's first cell arrives, and from then on its
+linear read, at about one cell a cycle, is all that frees memory. E is written
+linearly behind it. When O's first cell arrives 2 N_e cycles later, O1 is still
+being read whenever N_O1 > 2 N_e, so E is not the oldest live symbol and O
+can't go in place. O must find its whole region free (tail + N_o <= frontier +
+32,768), which holds once O1's reads reach N_O1 + N_e + N_o - 32,768. They
+stand near 2 N_e at O's first cell and then go on at one a cycle while the
+input waits:
+
+    stall = N_O1 + N_o - N_e - 32,768 cycles, when positive
+
+A 32K pair of 32,767-cell symbols followed by an 8K pair of 4,096 and 8,192
+cells gives 4,095 (4,094 in the schedule model). The same 32K pair followed by
+a 16K pair of 8,192 and 16,384 cells gives 8,191 (model 8,190), and by an 8K
+pair of 6,000 and 8,192 cells 2,191 (model 2,190). A 32K pair of 30,879 cells
+followed by an 8K pair of 5,024 and 8,047 gives 1,134 (model 1,133), and a 32K
+pair of 27,000 and 27,900 followed by a 16K pair of 8,614 and 13,800 gives 318
+(model 316). The stall is zero when the odd count is not larger than the even
+one, when O1 is small, and from 32K to 32K, where 2 N_e is at least 32,768. Only
+the first odd symbol after the 32K pair can wait. Later pairs find O1 read.
+
+No schedule within the requirement's memory keeps the rate here. O is read
+linearly, so its cell q must be stored at its region's base plus H_O(q), and
+the generator gives H_O only forward. The inverse has no short recurrence, and
+a table of it would need 15 bits for each of up to 32,768 cells, which the
+requirements give no room for. At O's first cell the free cells form one arc
+of the ring of F0 = 32,768 - N_e - N_O1 + r0 cells, with r0 at most 2 N_e
+reads of O1, and the arc grows by at most one cell a cycle. With a stall of s
+cycles, cell q is written at 2q + s and its address must lie in the arc then,
+so for every schedule
+
+    s >= max over q of (H_O(q) - 2q) + 1 - F0 >= N_O1 + N_o - N_e - 32,768 - delta
+
+where delta = N_o - 1 - max over q of (H_O(q) - 2q) says how late the
+permutation first reaches the top of the region. At a full count H_O(0) is
+N_o - 1 for the first pair of a subframe, so delta is 0 there.
+``scripts/pair_after_32k.py`` computes delta with the model's generator and
+runs the cases above through the schedule model. For the first pair at 60%,
+75% and 98% of full counts delta lies between 4 and 200. Over every pair
+offset at 8K and 16K, at those counts and at full count, it is at most 659. The block's rule,
+which waits for the whole region, therefore stalls at most delta cycles longer
+than any schedule could. The requirement of one cell every two cycles through
+subframe boundaries is not met in this case. It is a known limit of the block
+and is listed open.
 
 Subframe profile and input checks
 ---------------------------------
@@ -521,7 +582,17 @@ credit for all of them, and the next cycle picks the bit that matches the reads
 still outstanding. A permission can therefore come a cycle late but never
 without room and credit, and the ninth word keeps one read a cycle while the
 read side catches up. A pipe whose ``PIPE_ENABLE`` bit is 0 is cleared from the mask
-there. When two enabled entries of one pipe hit the same cell, the
+there, and clearing a bit also clears it in every mask already queued.
+A MODE write lands at the edge at which the bridge performs it, the
+demultiplexer registers the new bits at the next edge, together with the
+acknowledge, and applies them to the queue and to new masks at the one after.
+The ring side needs two of its own edges to see the acknowledge before it writes
+the answer, which is longer than one ``clk_cell`` period. A read issued after
+the answer therefore never takes a cleared bit, while cells read before may
+still be in the pipe's FIFO. A set bit enters only the masks pushed from then
+on, and the queue holds at most nine masks made before, so the tenth read issued
+after the answer carries it. These are the interface's bounds. When two enabled
+entries of one pipe hit the same cell, the
 lower-numbered entry gives ``layer`` and ``last`` and ``MAP_CONFLICT`` is set.
 
 The controller issues a read only when the queue has a mask and every pipe in
@@ -551,6 +622,14 @@ Map switch
 and that symbol's descriptor gets the map switch flag. When the match stage
 reaches the first cell of that descriptor, every entry copies its shadow into
 its active copy and its window tracker restarts, and ``COMMIT_PENDING`` clears.
+The switch is made when the demultiplexer's walk takes up the flagged
+descriptor, and ``COMMIT_PENDING`` clears at the next edge. The first cell's
+mask still needs the tracker restart, its match and the read permission, about
+ten cycles, before its read issues, so ``COMMIT_PENDING`` is always clear before
+the first cell of the new subframe is read. The walk takes up a descriptor as
+soon as the cells ahead of it have been read, all but the nine that the mask
+queue can claim, so the commit point follows the read of the symbols before the
+subframe, not its input.
 Masks already in the queue for the previous subframe were made with the old map,
 so a subframe keeps its map to its last cell even when the input is already far
 into the next one. While ``COMMIT_PENDING`` is set, the shadows are frozen and
@@ -619,10 +698,11 @@ the ring accesses ahead of it have finished, so a late access would show as a
 cycle with ``in_valid`` low.
 
 A subframe that holds only a lone symbol reaches its commit point after its
-last input cell, so nothing can be committed behind it without pausing the
-source. The workload therefore ends on its lone 32K symbol, and the boundary
-after one is covered by the case ``early_close_32k_8k`` in the
-``early_close_32k`` run.
+last input cell only when the symbols before it take longer to be read than it
+takes to arrive, and then nothing can be committed behind it without pausing
+the source. The workload ends on its lone 32K symbol, and the boundary after
+one is covered by the case ``early_close_32k_8k`` in the ``early_close_32k``
+run.
 
 The run prints these figures:
 
@@ -716,10 +796,34 @@ the cell side when its data word arrives. The ring side holds the address and
 data in a hold register without reset and raises ``req``. The cell side
 synchronizes ``req``, makes the access, and holds ``ack`` with ``ack_error`` and
 ``ack_rdata`` until ``req`` falls. The ring side raises ``req`` only while its
-synchronized ``ack`` is 0, which makes the handshake four-phase. The returned
-data land in a register without reset that is read only after an acknowledge.
+synchronized ``ack`` is 0, which makes the handshake four-phase. The answer
+(``ack_error`` and ``ack_rdata``) lands in a register without reset, loaded when
+the access is done, and the ring side reads it only after an acknowledge. An
+access done before a cell reset whose header leaves before the cell reset flag
+(below) is set is therefore answered with its own status and data, and one whose
+header leaves later is answered ERROR.
 The answer is written into the header when it enters the last stage. An access
 that has not finished by then is answered BUSY and still completes.
+
+A new access starts only while ``req`` and the synchronized ``ack`` are both
+low, and a frame for this node that comes earlier is answered BUSY. We count
+``clk_ring`` edges from the edge s that takes an access's data word and raises
+``req``. The cell side sees ``req`` within two of its periods and a setup time,
+captures the request at the next edge, does the access at the one after and
+raises ``ack`` at the third, within 5 T_cell of s (143 ns at 35 MHz). The ring
+side's synchronizer shows ``ack`` at the second edge after it rises, by s + 5,
+in time for the answer at s + 6, and ``req`` falls at s + 7, once the header
+has taken its answer. The cell side drops ``ack`` within 3 T_cell of that (86 ns
+at 35 MHz, 36 ns at 84 MHz), and the synchronizer shows it low at the second
+edge after, s + 11 at 35 MHz and s + 9 at 84 MHz. The next access can start at
+the edge after that, so its data word must come 12 cycles after s at 35 MHz
+and 10 at 84 MHz, or 11 where flop and wire delays use up the 4 ns that are
+left at 84 MHz. A synchronizer whose first flop samples an edge late does so
+only when the edge came within a setup time of its clock, so it still passes
+the edge within two periods and a setup time, and these sums cover it. At
+35 MHz they leave about 15 ns in the forward leg and 30 ns in the return leg,
+and a faster ``clk_cell`` only shortens them, so 12 cycles hold for every
+``clk_cell`` from 35 MHz. The interface gives this spacing.
 
 The cell reset reaches the ring through an ordinary two-flop ``fdi_sync`` in
 ``clk_ring``, synchronized on both edges. An asynchronous assertion would reach
@@ -769,6 +873,18 @@ two-stage ``fdi_reset_sync``. ``test_mode`` bypasses the synchronizers.
      - each domain clears as above
      - the flag starts in "cell in reset", so the ring answers ERROR until the
        cell release has passed its synchronizer, and no access lands
+
+The ring logic leaves reset at the second or third ``clk_ring`` edge after
+``rst_ring_n`` rises, and the first stage takes ``ring_in_*`` from the edge
+after, so each word of the first three cycles is either dropped whole or
+forwarded. The cell reset flag's synchronizer is cleared by the ``rst_ring_n``
+pin itself and shows the cell side alive within the same three edges, and a
+frame is decided at its data word, one cycle after its header, so a frame whose
+header comes in the fourth cycle or later is answered normally. The flag also
+clears two or three edges after ``rst_cell_n`` rises, so the same count holds
+after a cell reset. With ``test_mode`` at 1 the ring logic leaves reset with the
+pin while the flag still needs its edges, so a frame in the first three cycles
+can be answered ERROR.
 
 The SRAM contents are not cleared. The descriptors are, so old cells are never
 read.

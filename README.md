@@ -148,7 +148,7 @@ its figures within 2% of them (most equal).
 | setup and hold, both modes, slow and fast | not negative | func: setup +0.098 / +4.297 ns, hold +0.143 / +0.022 ns; shift: setup +10.820 / +15.916 ns, hold +0.143 / +0.022 ns (slow / fast) | worst slack of each mode and corner | `signoff` slack, 017 |
 | clk_ring period | 40 ns (25 MHz) | func: setup +8.868 / +10.812 ns, hold +0.391 / +0.100 ns; shift: setup +10.820 / +15.916 ns, hold +0.391 / +0.100 ns (slow / fast); at 87.5 MHz func setup +8.392 / +10.336 ns | worst slack of the endpoints that clk_ring captures | `make clock-slack`, 017 |
 | clk_cell period, after ECO | 11.428 ns (87.5 MHz) | met: setup +0.059 ns (slow), hold +0.022 ns (fast); func setup +4.036 ns at fast; shift as at 84 MHz | as the base, with the ECO's constraints | `signoff` slack, 017 ECO |
-| input rate, sustained workload | at most 2.0 cycles a cell | 2.000; in_valid never low, no input stall. The rate holds through every subframe boundary except after a 32K subframe that ends on a lone symbol, where the input stalls 15,536 cycles for 27,000 cells (`early_close_32k`, listed in `signoff/pending`) | cycles from the first to the last input transfer over transfers less one, with the ring accesses running beside the cells | bench `workload`, 017 |
+| input rate, sustained workload | at most 2.0 cycles a cell | 2.000; in_valid never low, no input stall. The rate holds through every subframe boundary except two, both listed in `signoff/pending`: after a 32K subframe that ends on a lone symbol the input stalls about 15,550 cycles for 27,000 cells (15,536 in the `early_close_32k` run), within the bound of 2 N_lone - 32,768 = 21,232, and after a 32K pair of N_O1 cells a smaller pair whose odd symbol is larger than its even one stalls it about N_O1 + N_o - N_e - 32,768 cycles | cycles from the first to the last input transfer over transfers less one, with the ring accesses running beside the cells | bench `workload`, 017 |
 | output rate, sustained workload | at most 2.0 cycles a cell | 1.9752 | cycles from the first departure to the last cell before the last symbol over departures less one; a cell departs when its last copy is taken | bench `workload`, 017 |
 | read issue to pipe port | at most 5 cycles | 4 on every path | cycles through the final netlist, and an RTL assertion in every bench run | `make check-targets`, bench, 017 |
 | cells | 62,000 planned ceiling (estimate 31,000) | 38,153 logic cells; 48,766 with ABC's buffers at synthesis; 58,073 placed without fill | cell counts | `signoff` size and placement, 017 |
@@ -250,8 +250,17 @@ Open:
 
 Known limits and weaknesses:
 - A 32K subframe that ends on a lone symbol stalls the input while that
-  symbol is read out (15,536 cycles for 27,000 cells, against the derived
-  bound of 21,232); one 32K symbol of storage allows no other schedule.
+  symbol is read out (about 15,550 cycles for 27,000 cells, 15,536 in the
+  `early_close_32k` run of release 1.0, within the bound of
+  2 N_lone - 32,768 = 21,232); one 32K symbol of storage allows no other
+  schedule.
+- After a 32K subframe that ends on a complete pair, a pair of a smaller FFT
+  size whose odd symbol is larger than its even one stalls the input about
+  N_O1 + N_o - N_e - 32,768 cycles, because the 32K odd symbol is still being
+  read and the new odd symbol can't go in place. The permutation is generated
+  only forward, so no schedule in 32,768 cells avoids it (specification, A
+  smaller pair after a 32K pair); the block stalls at most delta cycles
+  longer than the least possible.
 - The workload's output figure lies under 2.0 because its last-but-one
   symbol is read at one cell a cycle beside the lone symbol's writes, not
   because the block can sustain more than one cell every two cycles.
@@ -265,9 +274,11 @@ Known limits and weaknesses:
   VDD and 808 VSS feed points instead of 815). The base of run 021 pins the
   outline.
 - A profile change right after a subframe of one lone symbol needs the
-  source to wait for the ring writes, because that subframe's commit point
-  comes after its last cell. The sustained workload therefore ends on its
-  lone symbol, and the `early_close_32k` run covers the boundary after one.
+  source to wait for the ring writes when the symbols before the lone one
+  take longer to be read than it takes to arrive, because that subframe's
+  commit point then comes after its last input cell. The sustained workload
+  ends on its lone symbol, and the `early_close_32k` run covers the boundary
+  after one.
 - The first synthesis gave about 1,070 cells a map entry, twice the estimate,
   so 16 entries (the accepted minimum) come nearest the planned size and the
   block is about 38,000 cells rather than 31,000.
