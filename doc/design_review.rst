@@ -124,9 +124,12 @@ bounds that the fixes rely on, and the runs are the testbench's plusargs.
      - high
      - An ordinary two-flop synchronizer for both edges, and the ring logic
        uses only the synchronized flag. A pending request ends only with an
-       acknowledge or that flag. The returned-data register has no reset and is
-       read only after an acknowledge.
-     - ``reset_both``, crossings check of sign-off
+       acknowledge or that flag. The answer registers (status and returned
+       data) have no reset and are read only after an acknowledge, so an
+       answer read while the flag still shows the cell side alive keeps its
+       value.
+     - ``reset_both``, the read across a cell reset in ``reset_cell``,
+       crossings check of sign-off
    * - DR10
      - A 32K pair of 27,000 and 25,000 cells at a subframe end. While the odd
        symbol arrives over 50,000 cycles, 27,000 reads and 25,000 writes are
@@ -277,3 +280,58 @@ did not. It is listed here with the same columns.
        structure). The tree stage's target for them is 0.35 ns at slow.
      - the tree stage's port register report and sign-off's clocks check,
        runs 023 and 024 (0.414 ns at slow)
+
+Found in the RTL at the ports
+-----------------------------
+
+Cases written from the interface and the requirements, run on the RTL of the
+release 1.1 candidate at ``MAP_ENTRIES`` of 16 and 36, found four faults.
+The first three are mended in the RTL (commit 0147e45) and the fourth is a
+limit of the memory schedule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - PR1
+     - One 32K symbol of 32,768 cells in a subframe of its own is taken and
+       never read, and the odd partner of such a symbol stops the input after
+       six cells. The linear write's free room was judged for the address
+       after the current one even when the current write did not go, so the
+       last cell, at 32,767 past the frontier, was asked about 32,768.
+     - high
+     - The room is judged for the address that is current in the next cycle.
+     - ``early_close_32k`` (the full 32K symbol and pair)
+   * - PR2
+     - Clearing ``PIPE_ENABLE`` for a pipe whose sink has stopped left the
+       stream waiting for it, because the masks already queued kept the
+       pipe's bit for the credit check, the credit count and the FIFO write.
+     - high
+     - A cleared bit is removed from every queued mask. A set bit enters only
+       masks pushed after it, so each change takes effect at one cell of the
+       output order, and the interface gives the bound.
+     - ``sink_stop`` (the disabled pipe)
+   * - PR3
+     - A read whose answer passes the node just as a cell reset begins was
+       answered OK with data 0, because the reset cleared the answer while the
+       ring side still saw the old acknowledge. This broke DR9's fix.
+     - high
+     - The answer registers have no reset (DR9).
+     - ``reset_cell`` (the read across a cell reset)
+   * - PR4
+     - After a 32K pair of 32,767 cells, an 8K pair of 4,096 and 8,192 cells
+       stalls the input 4,093 cycles at the odd symbol's first cells. The 32K
+       odd symbol is still being read, so the 8K odd symbol can't go in place
+       and must find its whole region free.
+     - medium
+     - None within 32,768 cells. The odd symbol is written through the
+       forward permutation, and the specification (A smaller pair after a
+       32K pair) shows that every schedule stalls at least
+       N_O1 + N_o - N_e - 32,768 - delta cycles here. Listed open as a
+       known limit.
+     - ``fall_32k_8k`` (stall against the bound)

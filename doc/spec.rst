@@ -1747,24 +1747,41 @@ against the model.
      - cells match, writes refused
    * - ``sink_stop``
      - one sink stopped while the others are ready. Then 32 one-cell 8K
-       symbols with pipe 0 stopped, which fill the descriptor queue
+       symbols with pipe 0 stopped, which fill the descriptor queue. Then an
+       8K subframe for pipes 0 and 2 in which pipe 2's sink stops, its
+       ``PIPE_ENABLE`` bit is cleared while the stream waits for it and set
+       again later
      - no cell lost or reordered, stall as the stall rule says, and the input
-       stops before the last cell
+       stops before the last cell. Pipe 0 goes on within 24 cycles of the
+       answer, pipe 2 gets no cell read after it, and after the set it gets
+       its cells from no later than the tenth read
    * - ``early_close_32k``
      - a 32K subframe ending on a lone symbol of 27,000 cells, next symbol of
        27,000. Then, after a cell reset, the case ``early_close_32k_8k``: an 8K
        pair, a lone 32K symbol of 24,000 cells and an 8K pair of 4,100 and
        4,662 cells, which leaves 6 cells free. The source pauses for the
-       profile rewrite after the lone symbol
-     - stall at most 21,232 cycles, then no stall
+       profile rewrite after the lone symbol. Then a lone 32K symbol of
+       32,768 cells, and a 32K pair of 32,768 and 17,228 cells
+     - stall at most 21,232 cycles, then no stall. The full symbol leaves
+       within 33,500 cycles of its last input cell, and the pair takes no
+       stall
    * - ``fall_32k_8k``
-     - a 32K subframe ending on a complete pair of 27,000, then an 8K subframe
-     - stall at most 464 cycles (none in the model and the RTL)
+     - a 32K subframe ending on a complete pair of 27,000, then an 8K subframe.
+       Then a 32K pair of 17,228 and 32,767 cells and an 8K pair of 4,096 and
+       8,192 cells
+     - stall at most 464 cycles (none in the model and the RTL), then a stall
+       of at most N_O1 + N_o - N_e - 32,768 = 4,095 cycles (A smaller pair
+       after a 32K pair)
    * - ``reset_cell``, ``reset_ring``, ``reset_both``
      - each reset alone in mid-traffic and an access in the first cycle after
        it, both at 400 ns from a random state and in each cycle of a ring
-       transfer
-     - behaviour as in the reset table
+       transfer. In ``reset_cell`` also reads of ID, MODE and an unknown
+       address whose answer passes the node as a cell reset begins, 4.25 to
+       7.75 ``clk_ring`` cycles after the data word, with ``clk_cell`` at
+       84 MHz and 25 MHz
+     - behaviour as in the reset table. A read across the cell reset is
+       answered ERROR with its data word unchanged, BUSY, or OK with the
+       register's value
    * - ``registers``
      - every register, ERROR and BUSY answers, W1C against an event
      - values as the interface says
@@ -1776,8 +1793,10 @@ Figures set at RTL freeze
 -------------------------
 
 RTL freeze was declared at commit ff52ab1. From then on an RTL change needs
-a reason from a report, a review or a failing test, written in its commit. One
-change followed, and its commit is the last change to ``rtl/``. The right column gives the figures of the
+a reason from a report, a review or a failing test, written in its commit. Two
+changes followed, the bank arbitration below and the mends of three faults at
+the ports (design review, Found in the RTL at the ports), whose commit is the
+last change to ``rtl/``. The right column gives the figures of the
 frozen RTL as run 007 built it to the final layout; the outline is now
 fixed. The bank arbitration in ``fdi_mem_ctrl`` was changed after freeze,
 because the workload's output figure missed the specification's 2.0 (DR10 in

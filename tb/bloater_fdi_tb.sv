@@ -1908,6 +1908,618 @@ module bloater_fdi_tb;
     ring_read_check(REG_STATUS, STATUS_PROFILE_ACTIVE);
   endtask
 
+  // Cases built in the testbench, with the deinterleaved order computed here
+  localparam int FFT_8K = 0;
+  localparam int FFT_32K = 2;
+  localparam int FULL_32K_CELLS = 32768;
+  localparam int FULL_32K_ODD_CELLS = 17228;
+  localparam longint FULL_32K_DRAIN_LIMIT = 33500;
+  localparam int PAIR_32K_EVEN_CELLS = 17228;
+  localparam int PAIR_32K_ODD_CELLS = 32767;
+  localparam int PAIR_8K_EVEN_CELLS = 4096;
+  localparam int PAIR_8K_ODD_CELLS = 8192;
+  localparam int DISABLE_CELLS = 6000;
+  localparam int DISABLE_STOP_AT = 200;
+  localparam int PIPE_CREDITS = 9;
+  localparam longint DISABLE_RESUME_LIMIT = 24;
+  localparam int ENABLE_RESUME_LIMIT = 10;
+  localparam longint STUCK_CYCLES = 20000;
+
+  int candidates [32768];
+  int odd_source [32768];
+  int output_index [logic [31:0]];
+  int output_total = 0;
+
+  // Longest stretch of in_ready low under a held in_valid
+  longint ready_low_run = 0;
+  longint ready_low_longest = 0;
+
+  always @(posedge clk_cell) begin
+    if (in_valid && !in_ready && rst_cell_n) begin
+      ready_low_run++;
+      if (ready_low_run > ready_low_longest) ready_low_longest = ready_low_run;
+    end else begin
+      ready_low_run = 0;
+    end
+  end
+
+  function automatic int fft_capacity(int fft);
+    return 8192 << fft;
+  endfunction
+
+  function automatic int first_pair_offset(int fft);
+    return fft_capacity(fft) - 1;
+  endfunction
+
+  // Candidate stream of one pair, as the specification's permutation section gives it
+  task automatic fill_candidates(input int fft, input int offset);
+    int width;
+    int taps;
+    int state;
+    int permuted;
+    int bit_order [14];
+    width = 12 + fft;
+    case (fft)
+      0: begin
+        taps = 'h53;
+        bit_order = '{7, 1, 4, 2, 9, 6, 8, 10, 0, 3, 11, 5, 0, 0};
+      end
+      1: begin
+        taps = 'hA33;
+        bit_order = '{9, 7, 6, 10, 12, 5, 1, 11, 0, 2, 3, 4, 8, 0};
+      end
+      default: begin
+        taps = 'h1007;
+        bit_order = '{7, 13, 3, 4, 9, 2, 12, 11, 1, 8, 10, 0, 5, 6};
+      end
+    endcase
+    state = 0;
+    for (int i = 0; i < fft_capacity(fft); i++) begin
+      if (i < 2) state = 0;
+      else if (i == 2) state = 1;
+      else state = (state >> 1) | (int'(^(state & taps)) << (width - 1));
+      permuted = 0;
+      for (int n = 0; n < width; n++) permuted |= ((state >> n) & 1) << bit_order[n];
+      candidates[i] = (((i & 1) << width) | permuted) ^ offset;
+    end
+  endtask
+
+  // First candidates before the offset, from the specification's table of generator constants
+  task automatic check_candidate_table();
+    int table_row [3][8];
+    table_row = '{'{0, 4096, 128, 4128, 2048, 4104, 1, 5120},
+                  '{0, 8192, 512, 8448, 16, 8456, 20, 8201},
+                  '{0, 16384, 128, 16448, 32, 16449, 1056, 16705}};
+    for (int fft = 0; fft < 3; fft++) begin
+      fill_candidates(fft, 0);
+      for (int i = 0; i < 8; i++) begin
+        if (candidates[i] != table_row[fft][i]) begin
+          fail($sformatf("testbench generator at FFT code %0d: candidate %0d is %0d, the table gives %0d", fft, i,
+                         candidates[i], table_row[fft][i]));
+        end
+      end
+    end
+  endtask
+
+  function automatic logic [31:0] cell_value(logic [15:0] tag, int index);
+    return {tag, 16'(index)};
+  endfunction
+
+  task automatic expect_output(input logic [31:0] value);
+    output_index[value] = output_total;
+    output_total++;
+    set_expected(0, built[0]++, {2'b00, value});
+    expected_count[0] = built[0];
+  endtask
+
+  // A pair on pipe 0 in output order; a lone symbol has no odd cells
+  task automatic expect_pair(input int fft, input int offset, input int even_cells, input int odd_cells,
+                             input logic [15:0] even_tag, input logic [15:0] odd_tag);
+    int legal;
+    fill_candidates(fft, offset);
+    for (int i = 0; i < fft_capacity(fft); i++) begin
+      if (candidates[i] < even_cells) expect_output(cell_value(even_tag, candidates[i]));
+    end
+    legal = 0;
+    for (int i = 0; i < fft_capacity(fft); i++) begin
+      if (candidates[i] < odd_cells) begin
+        odd_source[candidates[i]] = legal;
+        legal++;
+      end
+    end
+    for (int q = 0; q < odd_cells; q++) expect_output(cell_value(odd_tag, odd_source[q]));
+  endtask
+
+  task automatic start_built_case();
+    for (int k = 0; k < 4; k++) begin
+      built[k] = 0;
+      expected_count[k] = 0;
+    end
+    output_index.delete();
+    output_total = 0;
+    start_case_counts();
+    ready_low_longest = 0;
+    check_candidate_table();
+  endtask
+
+  task automatic program_every_cell(input int entry, input int pipe);
+    ring_write(map_address(entry, 0), 32'h0, STATUS_OK);
+    ring_write(map_address(entry, 1), 32'h00FF_FFFF, STATUS_OK);
+    ring_write(map_address(entry, 2), 32'h00FF_FFFF, STATUS_OK);
+    ring_write(map_address(entry, 3), 32'h8000_0001 | (32'(pipe) << 28), STATUS_OK);
+  endtask
+
+  task automatic program_profile(input int symbols, input int first, input int cells, input int last);
+    ring_write(REG_PROFILE_SYMBOLS, 32'(symbols), STATUS_OK);
+    ring_write(REG_PROFILE_FIRST_CELLS, 32'(first), STATUS_OK);
+    ring_write(REG_PROFILE_CELLS, 32'(cells), STATUS_OK);
+    ring_write(REG_PROFILE_LAST_CELLS, 32'(last), STATUS_OK);
+    ring_write(REG_COMMAND, 32'h0000_0001, STATUS_OK);
+  endtask
+
+  // Offer one symbol with in_valid held; a limit above 0 gives up once the input has taken nothing for that long
+  task automatic push_symbol(input int cells, input int fft, input bit subframe, input logic [15:0] tag,
+                             input longint limit);
+    longint mark;
+    mark = cell_cycle;
+    for (int i = 0; i < cells && !input_abort; i++) begin
+      cell_queue.push_back({4'd0, 8'd0, 10'd0, subframe && i == 0, i == 0, 6'd0, 2'(fft), cell_value(tag, i)});
+      while (cell_queue.size() > 4 && !input_abort) begin
+        @(posedge clk_cell);
+        if (in_last > mark) mark = in_last;
+        if (limit > 0 && cell_cycle - mark > limit) begin
+          fail($sformatf("input took no cell for %0d cycles, at cell %0d of symbol %04h (%0d input cells in all)",
+                         limit, i, tag, in_count));
+          input_abort = 1'b1;
+        end
+      end
+    end
+  endtask
+
+  task automatic wait_received(input int pipe, input int count, input longint limit, output bit reached);
+    longint start;
+    start = cell_cycle;
+    while (received[pipe] < count && cell_cycle - start < limit) @(posedge clk_cell);
+    reached = received[pipe] >= count;
+  endtask
+
+  task automatic check_no_extra(input string name);
+    cell_wait(400);
+    for (int k = 0; k < 4; k++) begin
+      if (pipe_valid[k]) fail($sformatf("%s: pipe %0d offers an extra cell %09h", name, k, pipe_data[k]));
+    end
+  endtask
+
+  // Test: full 32K symbols, first alone, then as the even symbol of a pair
+  task automatic test_full_32k();
+    bit reached;
+    longint drain;
+    program_every_cell(0, 0);
+    program_profile(1, FULL_32K_CELLS, FULL_32K_CELLS, FULL_32K_CELLS);
+    start_built_case();
+    expect_pair(FFT_32K, first_pair_offset(FFT_32K), FULL_32K_CELLS, 0, 16'hF100, 16'h0);
+    push_symbol(FULL_32K_CELLS, FFT_32K, 1'b1, 16'hF100, STUCK_CYCLES);
+    wait_input_done();
+    wait_received(0, expected_count[0], FULL_32K_DRAIN_LIMIT + 4000, reached);
+    if (!reached) begin
+      fail($sformatf("lone 32K symbol of %0d cells: pipe 0 delivered %0d cells in %0d cycles after the last input cell",
+                     FULL_32K_CELLS, received[0], cell_cycle - in_last));
+    end else begin
+      drain = pipe_last[0] - in_last;
+      $display("FIGURE full_32k_lone_drain_cycles %0d", drain);
+      if (drain > FULL_32K_DRAIN_LIMIT) begin
+        fail($sformatf("lone 32K symbol left %0d cycles after its last input cell, limit %0d", drain,
+                       FULL_32K_DRAIN_LIMIT));
+      end
+    end
+    if (stall_total > 0) fail($sformatf("lone 32K symbol: input stalled for %0d cycles", stall_total));
+    check_no_extra("lone 32K symbol");
+
+    cell_reset_quiet();
+    program_every_cell(0, 0);
+    program_profile(2, FULL_32K_CELLS, FULL_32K_CELLS, FULL_32K_ODD_CELLS);
+    start_built_case();
+    expect_pair(FFT_32K, first_pair_offset(FFT_32K), FULL_32K_CELLS, FULL_32K_ODD_CELLS, 16'hF200, 16'hF201);
+    push_symbol(FULL_32K_CELLS, FFT_32K, 1'b1, 16'hF200, STUCK_CYCLES);
+    push_symbol(FULL_32K_ODD_CELLS, FFT_32K, 1'b0, 16'hF201, STUCK_CYCLES);
+    wait_input_done();
+    if (input_abort) return;
+    $display("FIGURE full_32k_pair_stall_cycles %0d", stall_total);
+    if (stall_total > 0) begin
+      fail($sformatf("odd symbol after a full 32K symbol: input stalled for %0d cycles", stall_total));
+    end
+    if (valid_low > 0) fail($sformatf("the source paused %0d cycles", valid_low));
+    wait_received(0, expected_count[0], 2 * STUCK_CYCLES, reached);
+    if (!reached) begin
+      fail($sformatf("full 32K pair: pipe 0 delivered %0d of %0d cells", received[0], expected_count[0]));
+    end
+    check_no_extra("full 32K pair");
+    $display("full 32K pair done: %0d input cells, %0d pipe 0 cells", in_count, received[0]);
+  endtask
+
+  // Test: a 32K pair, then an 8K pair whose odd symbol waits for the 32K odd symbol's read
+  task automatic test_pair_32k_8k();
+    bit committed;
+    bit reached;
+    longint bound;
+    program_every_cell(0, 0);
+    program_profile(2, PAIR_32K_EVEN_CELLS, PAIR_32K_EVEN_CELLS, PAIR_32K_ODD_CELLS);
+    start_built_case();
+    expect_pair(FFT_32K, first_pair_offset(FFT_32K), PAIR_32K_EVEN_CELLS, PAIR_32K_ODD_CELLS, 16'hF400, 16'hF401);
+    expect_pair(FFT_8K, first_pair_offset(FFT_8K), PAIR_8K_EVEN_CELLS, PAIR_8K_ODD_CELLS, 16'hF410, 16'hF411);
+    bound = longint'(PAIR_32K_ODD_CELLS + PAIR_8K_ODD_CELLS - PAIR_8K_EVEN_CELLS - 32768);
+    committed = 1'b0;
+    fork
+      begin
+        push_symbol(PAIR_32K_EVEN_CELLS, FFT_32K, 1'b1, 16'hF400, STUCK_CYCLES);
+        push_symbol(PAIR_32K_ODD_CELLS, FFT_32K, 1'b0, 16'hF401, STUCK_CYCLES);
+        while (!committed) @(posedge clk_cell);
+        push_symbol(PAIR_8K_EVEN_CELLS, FFT_8K, 1'b1, 16'hF410, STUCK_CYCLES);
+        push_symbol(PAIR_8K_ODD_CELLS, FFT_8K, 1'b0, 16'hF411, STUCK_CYCLES);
+      end
+      begin
+        // The 32K subframe has passed its commit point once its first cell has left
+        while (received[0] == 0 && !input_abort) @(posedge clk_cell);
+        program_profile(2, PAIR_8K_EVEN_CELLS, PAIR_8K_ODD_CELLS, PAIR_8K_ODD_CELLS);
+        committed = 1'b1;
+      end
+    join
+    wait_input_done();
+    if (input_abort) return;
+    wait_received(0, expected_count[0], 2 * STUCK_CYCLES, reached);
+    if (!reached) begin
+      fail($sformatf("32K then 8K pair: pipe 0 delivered %0d of %0d cells", received[0], expected_count[0]));
+    end
+    check_no_extra("32K then 8K pair");
+    $display("32K then 8K pair: longest stretch of in_ready low with in_valid high %0d cycles", ready_low_longest);
+    $display("FIGURE pair_32k_8k_stall_max_cycles %0d", stall_max);
+    $display("FIGURE pair_32k_8k_stall_total_cycles %0d", stall_total);
+    $display("FIGURE pair_32k_8k_stall_bound_cycles %0d", bound);
+    if (stall_max > bound) fail($sformatf("input stall of %0d cycles is above the bound of %0d", stall_max, bound));
+    if (valid_low > 0) fail($sformatf("the source paused %0d cycles", valid_low));
+  endtask
+
+  // Pipe log by time of transfer, for cases whose pipe streams depend on when a register lands
+  bit pipe_logging = 1'b0;
+  logic [33:0] pipe_log [4][$];
+  real pipe_log_time [4][$];
+  logic [7:0] watched_tag = '0;
+  bit watching = 1'b0;
+  real answer_time = 0.0;
+
+  always @(posedge clk_cell) begin
+    if (pipe_logging) begin
+      for (int k = 0; k < 4; k++) begin
+        if (pipe_valid[k] && pipe_ready[k]) begin
+          pipe_log[k].push_back(pipe_data[k]);
+          pipe_log_time[k].push_back($realtime);
+        end
+      end
+    end
+  end
+
+  always @(posedge clk_ring) begin
+    if (watching && ring_out_valid && ring_out_sof && ring_out_data[23:16] == watched_tag &&
+        ring_out_data[25:24] != 2'b00) begin
+      answer_time = $realtime;
+      watching = 1'b0;
+    end
+  end
+
+  // A cell taken at edge T on an always ready pipe was issued five edges earlier
+  function automatic int first_read_after(real moment);
+    for (int i = 0; i < pipe_log[0].size(); i++) begin
+      if (pipe_log_time[0][i] - 5.0 * cell_period > moment) return i;
+    end
+    return pipe_log[0].size();
+  endfunction
+
+  // The write is timed from the edge that takes its data word to the edge that takes its answered header
+  task automatic write_mode_timed(input logic [31:0] mode, output real taken, output real answered);
+    logic [1:0] status;
+    logic [31:0] value;
+    logic [7:0] tag;
+    bfm_lock();
+    tag = {1'b0, bfm_tag};
+    header_driven[tag] = 1'b0;
+    watched_tag = tag;
+    watching = 1'b1;
+    fork
+      begin
+        while (!header_driven[tag]) @(posedge clk_ring);
+        @(posedge clk_ring);
+        taken = $realtime;
+      end
+      ring_access_locked(OP_WRITE, REG_MODE, mode, status, value);
+    join
+    bfm_unlock();
+    answered = answer_time;
+    if (status != STATUS_OK) fail($sformatf("MODE = %08h answered %s, expected OK", mode, status_name(status)));
+  endtask
+
+  // Test: pipe 2 stopped until the stream and the input stop, then its PIPE_ENABLE bit cleared and set again
+  task automatic test_pipe_disable();
+    longint quiet;
+    longint stop_start;
+    longint input_mark;
+    longint resume;
+    int stopped_cells;
+    int held;
+    int read_before;
+    int kept;
+    int resumed_at;
+    int first_after;
+    int ordinal;
+    real taken;
+    real answered;
+    bit reached;
+    program_every_cell(0, 0);
+    program_every_cell(1, 2);
+    program_profile(2, DISABLE_CELLS, DISABLE_CELLS, DISABLE_CELLS);
+    ring_write(REG_MODE, 32'h0000_000F, STATUS_OK);
+    start_built_case();
+    expect_pair(FFT_8K, first_pair_offset(FFT_8K), DISABLE_CELLS, DISABLE_CELLS, 16'hF300, 16'hF301);
+    for (int k = 0; k < 4; k++) begin
+      pipe_log[k].delete();
+      pipe_log_time[k].delete();
+    end
+    pipe_checking = 1'b0;
+    pipe_logging = 1'b1;
+    fork
+      begin
+        push_symbol(DISABLE_CELLS, FFT_8K, 1'b1, 16'hF300, 0);
+        push_symbol(DISABLE_CELLS, FFT_8K, 1'b0, 16'hF301, 0);
+      end
+      begin : control
+        // Stop pipe 2, then wait until the input has been still for 300 cycles. The odd symbol fits in
+        // free space, so the input runs to its last cell before it stops.
+        while (pipe_log[0].size() < DISABLE_STOP_AT) @(posedge clk_cell);
+        #(CELL_DRIVE);
+        sink_mode[2] = 2;
+        stopped_cells = pipe_log[2].size();
+        quiet = 0;
+        input_mark = in_count;
+        stop_start = cell_cycle;
+        while (quiet < 300 && cell_cycle - stop_start < 100000) begin
+          @(posedge clk_cell);
+          if (in_count != input_mark) begin
+            input_mark = in_count;
+            quiet = 0;
+          end else begin
+            quiet++;
+          end
+        end
+        if (quiet < 300) begin
+          fail("pipe 2 stopped but the input never stopped");
+          input_abort = 1'b1;
+          disable control;
+        end
+        $display("pipe 2 stopped at pipe 0 cell %0d; stream stopped at %0d, input at %0d cells", DISABLE_STOP_AT,
+                 pipe_log[0].size(), in_count);
+
+        // Clear pipe 2's bit with its sink still stopped
+        read_before = pipe_log[0].size();
+        write_mode_timed(32'h0000_000B, taken, answered);
+        while (pipe_log[0].size() == read_before && $realtime - answered < 2000.0 * cell_period) @(posedge clk_cell);
+        if (pipe_log[0].size() == read_before) begin
+          fail("pipe 0 received no cell in 2,000 cycles after MODE cleared pipe 2's bit, with pipe 2 not ready");
+          input_abort = 1'b1;
+          disable control;
+        end
+        resume = longint'($floor((pipe_log_time[0][read_before] - taken) / cell_period + 0.5));
+        $display("FIGURE pipe_disable_resume_cycles %0d", resume);
+        $display("pipe 0 resumed %0d cycles after the MODE write's data word, %0.1f after its answer", resume,
+                 (pipe_log_time[0][read_before] - answered) / cell_period);
+        if (pipe_log_time[0][read_before] > answered + real'(DISABLE_RESUME_LIMIT) * cell_period) begin
+          fail($sformatf("pipe 0 resumed %0.1f cycles after MODE clearing pipe 2's bit was answered, limit %0d",
+                         (pipe_log_time[0][read_before] - answered) / cell_period, DISABLE_RESUME_LIMIT));
+        end
+        input_mark = in_count;
+        cell_wait(1000);
+        if (in_count == input_mark && in_count < 2 * DISABLE_CELLS) begin
+          fail("the input stayed stopped after MODE cleared pipe 2's bit");
+        end
+
+        // Pipe 2 gives up only the cells that it held
+        #(CELL_DRIVE);
+        sink_mode[2] = 0;
+        cell_wait(200);
+        held = pipe_log[2].size() - stopped_cells;
+        $display("pipe 2 delivered %0d held cells after its bit was cleared", held);
+        if (held > PIPE_CREDITS) fail($sformatf("pipe 2 delivered %0d cells after its bit was cleared, more than %0d",
+                                                held, PIPE_CREDITS));
+        if (pipe_log[2].size() > first_read_after(answered)) begin
+          fail($sformatf("pipe 2 delivered %0d cells, but only %0d were read before MODE clearing its bit was answered",
+                         pipe_log[2].size(), first_read_after(answered)));
+        end
+        kept = pipe_log[2].size();
+        for (int i = 0; i < kept; i++) begin
+          if (pipe_log[2][i] !== expected_cell(0, i)) begin
+            fail($sformatf("pipe 2 cell %0d: got %09h, expected %09h", i, pipe_log[2][i], expected_cell(0, i)));
+            break;
+          end
+        end
+
+        // Set the bit again in mid-stream
+        if (pipe_log[0].size() >= DISABLE_CELLS - 200) begin
+          fail("the even symbol was read out before pipe 2 was enabled again");
+        end
+        write_mode_timed(32'h0000_000F, taken, answered);
+        while (pipe_log[2].size() == kept && $realtime - answered < 2000.0 * cell_period) @(posedge clk_cell);
+        if (pipe_log[2].size() == kept) begin
+          fail("pipe 2 received no cell in 2,000 cycles after MODE set its bit again");
+          input_abort = 1'b1;
+          disable control;
+        end
+        resumed_at = output_index.exists(pipe_log[2][kept][31:0]) ? output_index[pipe_log[2][kept][31:0]] : -1;
+        first_after = first_read_after(answered);
+        ordinal = resumed_at - first_after + 1;
+        $display("pipe 2 resumed with output cell %0d, first read after the data word %0d, after the answer %0d",
+                 resumed_at, first_read_after(taken), first_after);
+        $display("FIGURE pipe_enable_resume_cells %0d", resumed_at - first_read_after(taken) + 1);
+        if (resumed_at < first_read_after(taken)) begin
+          fail($sformatf("pipe 2 resumed with output cell %0d, read before MODE was written", resumed_at));
+        end
+        if (resumed_at < kept) fail($sformatf("pipe 2 resumed with output cell %0d, which it had already", resumed_at));
+        if (ordinal > ENABLE_RESUME_LIMIT) begin
+          fail($sformatf("pipe 2 resumed with the %0dth cell read after MODE was answered, limit %0d", ordinal,
+                         ENABLE_RESUME_LIMIT));
+        end
+      end
+    join
+    wait_input_done();
+    if (!input_abort) begin
+      reached = 1'b0;
+      for (int t = 0; t < 60000 && !reached; t++) begin
+        @(posedge clk_cell);
+        reached = pipe_log[0].size() >= 2 * DISABLE_CELLS &&
+                  pipe_log[2].size() >= kept + 2 * DISABLE_CELLS - resumed_at;
+      end
+      if (!reached) begin
+        fail($sformatf("pipe cells %0d and %0d after the input ended", pipe_log[0].size(), pipe_log[2].size()));
+      end
+      check_no_extra("pipe enable change");
+      for (int i = 0; i < pipe_log[0].size(); i++) begin
+        if (i >= expected_count[0] || pipe_log[0][i] !== expected_cell(0, i)) begin
+          fail($sformatf("pipe 0 cell %0d: got %09h, expected %09h", i, pipe_log[0][i], expected_cell(0, i)));
+          break;
+        end
+      end
+      for (int i = kept; i < pipe_log[2].size(); i++) begin
+        if (resumed_at + i - kept >= expected_count[0] ||
+            pipe_log[2][i] !== expected_cell(0, resumed_at + i - kept)) begin
+          fail($sformatf("pipe 2 cell %0d: got %09h, expected output cell %0d", i, pipe_log[2][i],
+                         resumed_at + i - kept));
+          break;
+        end
+      end
+      $display("pipe enable change done: %0d input cells, pipe cells %0d %0d", in_count, pipe_log[0].size(),
+               pipe_log[2].size());
+    end
+    pipe_logging = 1'b0;
+    pipe_checking = 1'b1;
+  endtask
+
+  // Reset pins kept clear of both clocks after a change of the clk_cell period, which takes effect at the next edge
+  real cell_clock_origin = 0.0;
+
+  function automatic real clock_edge_distance(real now);
+    real half;
+    real distance;
+    real phase;
+    half = cell_period / 2.0;
+    phase = now - cell_clock_origin - $floor((now - cell_clock_origin) / half) * half;
+    distance = phase < half - phase ? phase : half - phase;
+    phase = now - ring_offset - $floor((now - ring_offset) / (RING_PERIOD / 2.0)) * (RING_PERIOD / 2.0);
+    if (phase < distance) distance = phase;
+    if (RING_PERIOD / 2.0 - phase < distance) distance = RING_PERIOD / 2.0 - phase;
+    return distance;
+  endfunction
+
+  task automatic cell_reset_pulse();
+    while (clock_edge_distance($realtime) < 0.5) #(0.25);
+    rst_cell_n = 1'b0;
+    cell_assert_time = $realtime;
+    commit_sent = 1'b0;
+    #(RESET_NS);
+    while (clock_edge_distance($realtime) < 0.5) #(0.25);
+    rst_cell_n = 1'b1;
+    cell_release_time = $realtime;
+  endtask
+
+  task automatic access_until_done(input logic [1:0] op, input logic [15:0] address, input logic [31:0] data,
+                                   output logic [1:0] status, output logic [31:0] value);
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      ring_access_locked(op, address, data, status, value);
+      if (status != STATUS_BUSY) break;
+    end
+  endtask
+
+  task automatic set_cell_period(input real period);
+    if (cell_period == period) return;
+    @(posedge clk_cell);
+    cell_clock_origin = $realtime + cell_period / 2.0;
+    #(CELL_DRIVE);
+    cell_period = period;
+    cell_wait(4);
+  endtask
+
+  int crossing_answers [4];
+
+  // Below 35 MHz every access misses the frame's latency, so MODE is written and read back at the run's period.
+  // The read waits 12 clk_ring cycles after the write, so that BUSY never answers it at the run's period.
+  task automatic read_across_reset(input logic [15:0] address, input logic [31:0] wanted, input bit known,
+                                   input real period, input int delay, input real phase);
+    logic [1:0] status;
+    logic [31:0] value;
+    logic [31:0] probe;
+    logic [7:0] tag;
+    real base;
+    string point;
+    base = cell_period;
+    point = $sformatf("read %04h, cell reset %0.2f clk_ring cycles after the data word, clk_cell %0.3f ns", address,
+                      real'(delay) + phase, period);
+    bfm_lock();
+    access_until_done(OP_WRITE, REG_MODE, 32'h0000_0005, status, value);
+    if (status != STATUS_OK) fail($sformatf("%s: MODE = 5 answered %s", point, status_name(status)));
+    set_cell_period(period);
+    repeat (12) @(posedge clk_ring);
+    probe = 32'h5EED_0000 | 32'(16 * delay + address[3:0]);
+    tag = {1'b0, bfm_tag};
+    header_driven[tag] = 1'b0;
+    fork
+      begin
+        while (!header_driven[tag]) @(posedge clk_ring);
+        @(posedge clk_ring);
+        #((real'(delay) + phase) * RING_PERIOD);
+        cell_reset_pulse();
+      end
+      ring_access_locked(OP_READ, address, probe, status, value);
+    join
+    crossing_answers[status]++;
+    case (status)
+      STATUS_OK: begin
+        if (!known) fail($sformatf("%s: answered OK with %08h, expected ERROR", point, value));
+        else if (value !== wanted) fail($sformatf("%s: answered OK with %08h, expected %08h", point, value, wanted));
+      end
+      STATUS_ERROR, STATUS_BUSY: begin
+        if (status == STATUS_BUSY && period < 1000.0 / 35.0) fail($sformatf("%s: answered BUSY", point));
+        else if (value !== probe) fail($sformatf("%s: answered %s with data %08h, sent %08h", point,
+                                                 status_name(status), value, probe));
+      end
+      default: fail($sformatf("%s: no answer", point));
+    endcase
+    set_cell_period(base);
+    repeat (4) @(posedge clk_ring);
+    access_until_done(OP_READ, REG_MODE, 32'h0, status, value);
+    if (status != STATUS_OK || value !== 32'h0000_000F) begin
+      fail($sformatf("%s: MODE then reads %08h (%s), expected 0000000F OK", point, value, status_name(status)));
+    end
+    bfm_unlock();
+  endtask
+
+  // Test: register reads with the cell reset asserted while the answer is on its way, at two clk_cell periods
+  task automatic test_read_across_cell_reset();
+    real periods [2];
+    logic [15:0] addresses [3];
+    logic [31:0] values [3];
+    periods = '{cell_period, 40.0};
+    addresses = '{REG_ID, REG_MODE, 16'h0004};
+    values = '{32'hFD10_0000 + 32'(map_entries), 32'h0000_0005, 32'h0};
+    for (int p = 0; p < 2; p++) begin
+      for (int k = 0; k < 4; k++) crossing_answers[k] = 0;
+      for (int a = 0; a < 3; a++) begin
+        for (int delay = 4; delay <= 7; delay++) begin
+          read_across_reset(addresses[a], values[a], a < 2, periods[p], delay, 0.25);
+          read_across_reset(addresses[a], values[a], a < 2, periods[p], delay, 0.75);
+        end
+      end
+      $display("reads across a cell reset at clk_cell %0.3f ns: %0d OK, %0d ERROR, %0d BUSY, %0d lost",
+               periods[p], crossing_answers[STATUS_OK], crossing_answers[STATUS_ERROR],
+               crossing_answers[STATUS_BUSY], crossing_answers[STATUS_NONE]);
+    end
+  endtask
+
   // Main
   initial begin : main
     real seconds;
@@ -1974,14 +2586,26 @@ module bloater_fdi_tb;
         test_sink_stop(case_name);
         cell_reset_quiet();
         test_tiny_held();
+        cell_reset_quiet();
+        test_pipe_disable();
       end
       "early_close_32k": begin
         test_stall(case_name);
         cell_reset_quiet();
         test_stall("early_close_32k_8k");
+        cell_reset_quiet();
+        test_full_32k();
       end
-      "fall_32k_8k": test_stall(case_name);
-      "reset_cell": test_reset_cell(case_name);
+      "fall_32k_8k": begin
+        test_stall(case_name);
+        cell_reset_quiet();
+        test_pair_32k_8k();
+      end
+      "reset_cell": begin
+        test_reset_cell(case_name);
+        cell_reset_quiet();
+        test_read_across_cell_reset();
+      end
       "reset_ring": test_reset_ring(case_name);
       "reset_both": test_reset_both(case_name);
       "registers": begin
