@@ -43,6 +43,12 @@ source $::env(SCRIPTS)/extracted.tcl
 read_extracted $spef
 report_path_groups $eco_dir/round${round}_before_timing.rpt
 
+# Shift paths keep their hold repair, so the enable is free from here on. The
+# closing round judges hold that way too: in run 025 it found no miss with the
+# enable held at 0, and sign-off then failed hold on a scan input's path to a
+# late map entry register by 9 ps.
+unset_case_analysis [get_ports scan_en]
+
 # A closing round on a block that meets timing leaves it as it is.
 if {[info exists ::env(CLOSE_ROUND)]} {
     set setup [sta::worst_slack_cmd max]
@@ -74,9 +80,7 @@ puts "clock buffers held: $clock_buffers"
 
 # Repair
 # Only sizing and buffering: pin swaps, gate clones and buffer removal
-# change more than the stepping allows. Shift paths keep their hold repair,
-# with the enable free as in the flow.
-unset_case_analysis [get_ports scan_en]
+# change more than the stepping allows.
 global_route -start_incremental
 remove_fillers
 set before [dict create]
