@@ -13,10 +13,6 @@ if {[info exists ::env(ECO_SDC)]} {
     set cell_period 11.428
 }
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-if {[info exists ::env(ECO_SDC)]} {
-    read_sdc $::env(ECO_SDC)
-}
 source $::env(SCRIPTS)/rc.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
@@ -41,12 +37,19 @@ if {$::env(ECO_STEP) eq "extract"} {
 }
 source $::env(SCRIPTS)/extracted.tcl
 read_extracted $spef
+
+# The constraints are read on the extracted block, because each port budget
+# counts from the register nearest the mean clock arrival, chosen when the SDC
+# is read. Read before the parasitics, the choice came from unloaded clock
+# wires, and in run 025 it put a scan input's hold 31 ps above sign-off's.
+read_sdc $::env(FUNC_SDC)
+if {[info exists ::env(ECO_SDC)]} {
+    read_sdc $::env(ECO_SDC)
+}
 report_path_groups $eco_dir/round${round}_before_timing.rpt
 
-# Shift paths keep their hold repair, so the enable is free from here on. The
-# closing round judges hold that way too: in run 025 it found no miss with the
-# enable held at 0, and sign-off then failed hold on a scan input's path to a
-# late map entry register by 9 ps.
+# Shift paths keep their hold repair, so the enable is free from here on, and
+# the closing round judges hold that way too.
 unset_case_analysis [get_ports scan_en]
 
 # A closing round on a block that meets timing leaves it as it is.
