@@ -272,3 +272,14 @@ recorded sign-off run, as ``signoff run --record`` wrote them.
      - 0 (main decks)
      - 55.8% utilization
      - base SIGNOFF PASS, ECO SIGNOFF PASS; 31.6 mW, clock 9.05 mW; first start failed electrical on a delay cell from the closing round's repair_design (``runs/024_closing_round.rst``)
+   * - 025
+     - 0147e45 (clean clone), then 4dff42e and ae1f517 on its build
+     - clean ``make signoff`` stopped after the views; closing round,
+       final stage, ECO and sign-offs one by one
+     - +0.373
+     - 0
+     - -0.009 (first base), closing round then added one hold buffer
+     - 0
+     - 0 (main decks)
+     - 55.7% utilization
+     - RTL mends PR1 to PR3; first base SIGNOFF FAIL on one scan input's hold (29 passed), second base in sign-off (``runs/025_port_faults.rst``)

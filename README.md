@@ -16,31 +16,45 @@ with their read registers in the channels between the pairs, and the logic
 sits in the band below. The pins are drawn as ticks on their edges
 (`make doc-picture`).
 
-## Release 1.1 (candidate signed off, not yet declared)
+## Release 1.1 (candidate in sign-off, not yet declared)
 
-Release 1.1 is the next base: the same frozen RTL with a clock network that
-costs much less power, built the way the next stepping's database would be.
-Its candidate was built from a clean checkout of commit 1a43dee in run 023
-(`make signoff` at 8 threads) and finished in run 024, which added a
-closing round at 84 MHz after the fix stage (commits 7931c95 and 6b798cf)
-and made the final stage, the 87.5 MHz ECO (commit 8a7d6eb), the hand-off
-views and both sign-offs in a copy of run 023's build folder.
+Release 1.1 is the next base: the RTL with three faults at the ports mended
+(PR1 to PR3 in the design review, commit 0147e45), on a clock network that
+costs much less power than release 1.0's, built the way the next stepping's
+database would be. The RTL mends are:
 
-- 84 MHz base: SIGNOFF PASS, 30 checks (`signoff run signoff/bloater_fdi.toml
-  --record`, run 024, at commit 2a3086b).
-- 87.5 MHz ECO: SIGNOFF PASS, 31 checks (`signoff run signoff/bloater_fdi_eco.toml
-  --record`, run 024, at commit a8aa94e).
-- The project's own checks on run 024's databases: targets, TopMetal2, scan shift, four-state
-  reset, both views checks and the ECO touch count, each with its
-  seen-to-fail run, all passed (run one by one, not in one `make signoff`).
+- A 32K symbol of 32,768 cells no longer hangs the block. The linear write's
+  free room is judged for the address that is current in the next cycle.
+- Clearing a pipe's `PIPE_ENABLE` bit frees the stream at once, also when
+  that pipe's sink has stopped. The interface gives from which cell a write
+  takes effect.
+- A ring read whose answer passes the node as a cell reset begins keeps its
+  status and data, since the answer registers have no reset.
 
-The committed views, IR feed points and recorded figures are run 024's,
-and the flow at this branch's head is the one that built them (commit
-8a7d6eb). Release 1.1 is not declared yet. Its last steps are still open: one clean
-`make signoff` in one piece at the release commit (run 023 was clean, but
-its base missed setup by 0.090 ns before the closing round existed), both
-`--release` runs on that run's databases, and the kit's extra DRC decks on
-its ECO GDS. Release 1.0 stays the signed-off release until then.
+The fourth fault found at the ports, the input stall after a 32K pair when a
+smaller pair's odd symbol is larger than its even one, can't be mended
+within 32,768 cells. It is derived in the specification (A smaller pair
+after a 32K pair), listed in `signoff/pending` and open below.
+
+The candidate is run 025 (`runs/025_port_faults.rst`). It was built from a
+clean clone of commit 0147e45 with an empty build folder (`make signoff`
+at 8 threads, stopped after the views and feed points, since the committed
+views were run 024's), and finished in that build folder at commit ae1f517,
+whose ECO and closing rounds read the constraints on the extracted block.
+The first base's sign-off failed hold by 9 ps on one scan input path, which
+the closing round had not seen; with the change the closing round added one
+hold buffer.
+
+- 84 MHz base: sign-off of the second base running at this commit (`signoff run signoff/bloater_fdi.toml
+  --record`, run 025, at commit e9541b6).
+- 87.5 MHz ECO: sign-off of its ECO to follow (`signoff run signoff/bloater_fdi_eco.toml
+  --record`, run 025, at commit (not yet run)).
+- The project's own checks on run 025's databases: on the first base targets, TopMetal2, scan shift, four-state reset and the ECO touch count with their seen-to-fail runs passed; on the second base not yet run.
+
+Release 1.1 is not declared. Its last steps are still open: one clean
+`make signoff` in one piece at the release commit, both `--release` runs on
+that run's databases, and the kit's extra DRC decks on its ECO GDS. Release
+1.0 stays the signed-off release until then.
 
 What changed from 1.0, and why:
 - The clock trees are sized from their loads (`sg13g2_buf_8` tree levels,
@@ -179,11 +193,25 @@ Closed:
 - Reference model and generated cases; RTL of every unit at full size with
   `MAP_ENTRIES` = 16; the self-checking bench (twelve runs, all passing) with
   mutants and coverage at the sign-off bars, both in CI.
-- **RTL freeze** was declared at commit ff52ab1. The one change after it, the
-  bank arbitration of commit 8a92201 (DR10 in the design review), is the last
-  change to `rtl/`, and its reason is the output rate goal that the honest
-  throughput figure missed. Any further RTL change needs a reason from a
-  report, a review or a failing test, written in its commit.
+- **RTL freeze** was declared at commit ff52ab1. Two changes followed: the
+  bank arbitration of commit 8a92201 (DR10 in the design review), whose
+  reason is the output rate goal that the honest throughput figure missed,
+  and the mends of three faults at the ports in commit 0147e45 (PR1 to PR3),
+  each with a failing testbench case. Any further RTL change needs a reason
+  from a report, a review or a failing test, written in its commit.
+- The four faults found at the ports: a full 32K symbol that hung the block,
+  a cleared `PIPE_ENABLE` bit that still stalled the stream, and a ring read
+  across a cell reset answered OK with 0 are mended, each with a testbench
+  case that fails on the RTL before commit 0147e45 and passes after it
+  (`early_close_32k`, `sink_stop`, `reset_cell`). The stall after a 32K pair
+  is derived and measured (`fall_32k_8k`, 4,093 cycles against the bound
+  of 4,095) and stays open, below.
+- The interface states what a host needs to space and order its accesses:
+  the spacing that never gets BUSY (12 `clk_ring` cycles), when sticky status
+  bits and `COMMIT_PENDING` change, from which cell a `PIPE_ENABLE` write
+  takes effect, what a ring access across a cell reset gets, and which words
+  the first `clk_ring` cycles after a reset release can drop, each derived
+  in the specification.
 - Constraints by mode; the flow through synthesis, floorplan, power grid,
   scan, placement, clock tree, global and detailed routing, three timing fix
   rounds on the extracted block, the SRAM pin repair, a closing round at
@@ -232,12 +260,31 @@ Closed:
   project's own row.
 
 Open:
-- Release 1.1's declaration. Its candidate (run 024) got SIGNOFF PASS at
-  84 MHz and SIGNOFF PASS at 87.5 MHz, but no clean `make signoff` of the
-  release commit has run in one piece: run 023 was clean, and its base
-  missed setup before the closing round existed. Still to run at the
-  release commit: that clean `make signoff`, both `--release` runs on its
-  databases and the kit's extra DRC decks on its ECO GDS.
+- Release 1.1's declaration. Its candidate (run 025) has the RTL mends of
+  the port faults and new views, IR feed points and recorded figures, so it
+  needs a clean `make signoff` in one piece at the release commit, both
+  `--release` runs on that run's databases and the kit's extra DRC decks on
+  its ECO GDS. Run 025 was started clean but was finished step by step.
+- The input stall after a 32K pair whose next, smaller pair has an odd
+  symbol larger than its even one (about N_O1 + N_o - N_e - 32,768 cycles,
+  4,093 in the `fall_32k_8k` run) leaves the requirement of one cell every
+  two cycles through subframe boundaries unmet in that case. It stands in
+  `signoff/pending`.
+- Statements in the documents that the RTL does not bear out, seen while the
+  interface was corrected and not yet changed: the specification's read
+  pipeline table puts the mask pop and the credit decrement at t-1, where
+  the RTL makes them at t+1; the interface calls the sticky status bits 7:0
+  where bits 5:0 exist; a comment in `tests/gen_cases.py` gives the old
+  reason for the workload's commit point; the lone 32K row in
+  `signoff/pending` names only the stall's first form; the specification's
+  32K early close calls its bound the interface's; and the 35 MHz floor of
+  `clk_cell` is a margin over about 31.5 MHz.
+- The testbench exercises `MAP_ENTRIES` = 16 only; the new cases were not
+  run at 36. With `clk_cell` at 25 MHz every ring access is answered BUSY,
+  as the interface allows below 35 MHz, so the read across a cell reset is
+  checked at that clock for its data word and the next access only.
+- The twelve runs took 43 s together in one sign-off run on a loaded
+  machine (32 to 38 s alone), against the bench's budget of 40 s.
 - The clock structure's target of 1.0 ns of insertion spread at slow is
   missed (1.086 ns at the tree stage, 1.239 ns extracted, run 024).
 - The gated nets are not clustered into leaves. The builder's H-trees keep
@@ -282,11 +329,9 @@ Known limits and weaknesses:
 - The first synthesis gave about 1,070 cells a map entry, twice the estimate,
   so 16 entries (the accepted minimum) come nearest the planned size and the
   block is about 38,000 cells rather than 31,000.
-- Four mutants of the sign-off draw survive, two of the 30 and two of the 20
-  in control logic, and each is equivalent at the ports for every input that
-  the interface allows. A map entry's `window_last` without reset is read
-  only while the entry is live, and the restart that makes it live loads it
-  first. The write generator's end-of-stream clear without its `next` term
+- Three mutants of the sign-off draw survive, one of the 30 and two of the
+  20 in control logic (run 025), and each is equivalent at the ports for
+  every input that the interface allows. The write generator's end-of-stream clear without its `next` term
   leaves `valid` high after a symbol's last write, but the next staged cell
   is always a new symbol's first, and the placement restarts the generator.
   The descriptor write enable stuck on rewrites only the free slot, which
