@@ -8,12 +8,13 @@ rely on. The ports, registers and their behaviour are defined in the interface
 page (Bloater-FDI interface).
 
 Two databases are handed off, the 84 MHz block and the 87.5 MHz ECO made on
-it. These notes describe the candidate for release 1.1. Run 023 built its
-base from a clean checkout of commit 1a43dee and stopped before the ECO.
-The second start of run 024 finished that build in a checkout of commit
-6b798cf, with the closing round at 84 MHz, the final stage, the hand-off
-views and the ECO with its views, and the sign-off of both databases is
-recorded in run 024.
+it. These notes describe the candidate for release 1.1. It is now run 025,
+built from a clean checkout of commit 0147e45 with the RTL mends of three
+faults at the ports and finished at commit ae1f517. Its outline, pins,
+supply layers, feed points and LEF abstract equal run 024's. The measured
+figures below (insertion delays, pin capacitance, slack, power, scan chains)
+are still run 024's, the build before the RTL mends, and were not renewed
+from run 025. Run 025's sign-off figures are in the README.
 Release 1.1 is not declared yet. Release 1.0 (runs 015 and 017) stays the
 signed-off release, and its figures stay in the README's Release 1.0
 section.

@@ -99,6 +99,76 @@ rebuilt.
 Second base and its ECO
 -----------------------
 
-The second base's sign-off, its ECO and the ECO's sign-off are running at
-the time of this record's first version.
+In the same build folder, in a clone fast-forwarded to commit ae1f517,
+``make final views eco eco-views`` (20:11 to 20:46) reran the closing round,
+the final stage, the views and the ECO:
+
+.. code-block:: text
+
+   closing round: setup 0.373 ns, hold -0.011 ns on the extracted block
+   round 1: cells added 1, resized 0, moved 0, nets to reroute 2      (closing round)
+   round 1: cells added 0, resized 4, moved 0, nets to reroute 12     (ECO round)
+
+Both sets of views were committed (e9541b6 and ca6468d), and both databases
+were signed off with ``--record``:
+
+.. code-block:: text
+
+   signoff run signoff/bloater_fdi.toml --record -j 8           (at e9541b6, 20:28 to 21:04)
+   SIGNOFF PASS bloater_fdi: 30 passed; not applicable: frozen, levels, faults, record
+   signoff run signoff/bloater_fdi_eco.toml --record -j 8       (at ca6468d, 20:46 to 21:23)
+   SIGNOFF PASS bloater_fdi_eco: 31 passed; not applicable: levels, faults, record
+
+The own checks ran one by one in the build folder, each with its
+seen-to-fail run: targets, TopMetal2, scan shift, four-state reset, the ECO
+touch count (and both views checks with the base's seen-to-fail run); all passed).
+
+.. code-block:: text
+
+   round 1: 4 cells touched (0 added, 0 removed, 4 resized of which 2 also moved, 0 moved only)
+   pass: 4 cells touched in all rounds, limit 1724 (3% of 57482 standard cells at the start)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 024
+     - run 025
+   * - setup, func, slow / fast (ns)
+     - +0.042 / +4.269
+     - +0.373 / +4.334
+   * - hold, func, slow / fast (ns)
+     - +0.061 / +0.021
+     - +0.022 / +0.027
+   * - ECO setup, func, slow / fast (ns)
+     - +0.081 / +4.008
+     - +0.072 / +4.073
+   * - ECO hold, func, slow / fast (ns)
+     - +0.061 / +0.021
+     - +0.022 / +0.026
+   * - power at the workload, 84 MHz (clock network)
+     - 31.55 mW (9.05)
+     - 31.63 mW (9.16)
+   * - power after the ECO
+     - 32.83 mW (9.42)
+     - 32.91 mW (9.53)
+   * - furthest port register from the mean, slow
+     - 0.414 ns
+     - 0.292 ns
+   * - insertion spread, clk_cell, slow, extracted
+     - 1.239 ns
+     - 1.166 ns
+   * - placed cells, utilization
+     - 57,714, 55.8%
+     - 57,482, 55.7%
+   * - IR drop, worst rail
+     - 0.048%
+     - 0.066% (0.79 mV)
+   * - ECO cells touched
+     - 5 of 1,731
+     - 4 of 1,724
+
+Not run on run 025's databases: the ``--release`` runs, the kit's extra DRC
+decks, ``make integration-report`` and a count of the clock buffers. The
+integration notes keep run 024's measured figures.
 

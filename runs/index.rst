@@ -276,10 +276,10 @@ recorded sign-off run, as ``signoff run --record`` wrote them.
      - 0147e45 (clean clone), then 4dff42e and ae1f517 on its build
      - clean ``make signoff`` stopped after the views; closing round,
        final stage, ECO and sign-offs one by one
-     - +0.373
+     - +0.373 (ECO +0.072)
      - 0
-     - -0.009 (first base), closing round then added one hold buffer
+     - +0.022 (ECO +0.022); -0.009 in the first base
      - 0
      - 0 (main decks)
      - 55.7% utilization
-     - RTL mends PR1 to PR3; first base SIGNOFF FAIL on one scan input's hold (29 passed), second base in sign-off (``runs/025_port_faults.rst``)
+     - RTL mends PR1 to PR3; first base SIGNOFF FAIL on one scan input's hold, second base SIGNOFF PASS, ECO SIGNOFF PASS; 31.6 mW, clock 9.16 mW (``runs/025_port_faults.rst``)

@@ -16,7 +16,7 @@ with their read registers in the channels between the pairs, and the logic
 sits in the band below. The pins are drawn as ticks on their edges
 (`make doc-picture`).
 
-## Release 1.1 (candidate in sign-off, not yet declared)
+## Release 1.1 (candidate signed off, not yet declared)
 
 Release 1.1 is the next base: the RTL with three faults at the ports mended
 (PR1 to PR3 in the design review, commit 0147e45), on a clock network that
@@ -45,11 +45,16 @@ The first base's sign-off failed hold by 9 ps on one scan input path, which
 the closing round had not seen; with the change the closing round added one
 hold buffer.
 
-- 84 MHz base: sign-off of the second base running at this commit (`signoff run signoff/bloater_fdi.toml
+- 84 MHz base: SIGNOFF PASS, 30 checks (`signoff run signoff/bloater_fdi.toml
   --record`, run 025, at commit e9541b6).
-- 87.5 MHz ECO: sign-off of its ECO to follow (`signoff run signoff/bloater_fdi_eco.toml
-  --record`, run 025, at commit (not yet run)).
-- The project's own checks on run 025's databases: on the first base targets, TopMetal2, scan shift, four-state reset and the ECO touch count with their seen-to-fail runs passed; on the second base not yet run.
+- 87.5 MHz ECO: SIGNOFF PASS, 31 checks (`signoff run
+  signoff/bloater_fdi_eco.toml --record`, run 025, at commit ca6468d). The
+  ECO touched 4 cells (4 resized, 2 of them also moved), against a limit of
+  1,724.
+- The project's own checks on run 025's databases: targets, TopMetal2, scan
+  shift, four-state reset, both views checks and the ECO touch count, each
+  with its seen-to-fail run where it has one, all passed (run one by one, not
+  in one `make signoff`).
 
 Release 1.1 is not declared. Its last steps are still open: one clean
 `make signoff` in one piece at the release commit, both `--release` runs on
@@ -68,12 +73,14 @@ What changed from 1.0, and why:
   are all late, and moves the leaves of port registers far from the mean
   arrival to earlier nodes of their own tree (runs 022 and 023). Run 021's
   base had missed sign-off's port skew limit with a map entry's register
-  0.662 ns from the mean at slow; run 024's furthest port register lies
-  0.414 ns from it.
+  0.662 ns from the mean at slow; run 025's furthest port register lies
+  0.292 ns from it.
 - A closing round at 84 MHz repairs what the routed block still misses
   after the fix stage, with the clock tree held (run 024). Neither it nor
   the ECO round runs electrical repair any more, since that put a delay
-  cell on an SRAM data input in run 024's first start.
+  cell on an SRAM data input in run 024's first start. Both rounds read the
+  constraints on the extracted block (run 025), so that the port budgets
+  count from the register that sign-off takes as nearest the mean arrival.
 - The ring slave's cells sit in a strip along the west edge beside the ring
   pins, so the `clk_ring` tree stays there (0.033 ns of skew at its port
   registers at slow, 0.139 ns in release 1.0).
@@ -82,35 +89,41 @@ What changed from 1.0, and why:
   0.60, since 0.55 diverged on that outline (run 021, first start).
 - The views stage writes its models in a fixed order, and the views check
   reads each hand-off SDC alone and holds it to sign-off's port slack.
-- The IR feed points (815 VDD and 815 VSS) and the committed views come from
-  run 024's databases, and `runs/signoff.csv` from its sign-offs.
+- The IR feed points (815 VDD and 815 VSS, unchanged since run 021) and the
+  committed views come from run 025's databases, and `runs/signoff.csv` from
+  its sign-offs.
 - The sign-off configurations carry the release's power goals (35.0 mW at
   84 MHz, 36.5 mW after the ECO).
 
-| figure | release 1.0 (run 017) | run 024 |
-|---|---|---|
-| power at the workload, 84 MHz | 40.0 mW | 31.6 mW (goal 35.0) |
-| of which the clock network | 17.26 mW | 9.05 mW |
-| power after the 87.5 MHz ECO | 41.6 mW | 32.8 mW, clock 9.42 mW (goal 36.5) |
-| clock buffers, `clk_cell` | 1,957 `sg13g2_buf_16`, 140 `sg13g2_buf_4` from the fix stage, 4 `sg13g2_buf_8` | 1,358 `sg13g2_buf_4`, 601 `sg13g2_buf_8` (56 balancing), 26 `sg13g2_buf_16`, none from the fix stage |
-| clock buffers, `clk_ring` | 78 `sg13g2_buf_16` | 42 `sg13g2_buf_4`, 10 `sg13g2_buf_8` |
-| balancing and hold buffers | 70 and 1,654 | 56 and 1,528 |
-| insertion spread, `clk_cell`, slow | 1.505 ns | 1.239 ns (target 1.0) |
-| worst clock-pin transition, typical | 113.2 ps | 85.8 ps |
-| furthest port register from the mean, slow | 0.281 ns | 0.414 ns (limit 0.5) |
-| setup, func, slow / fast | +0.098 / +4.297 ns | +0.042 / +4.269 ns |
-| hold, func, slow / fast | +0.143 / +0.022 ns | +0.061 / +0.021 ns |
-| ECO at 87.5 MHz, setup slow / fast, hold slow / fast | +0.059 / +4.036, +0.143 / +0.022 ns | +0.081 / +4.008, +0.061 / +0.021 ns |
-| ECO cells touched | 11 of 1,742 | 5 of 1,731 (5 resized, 3 of them also moved) |
-| placed cells, utilization | 58,073, 56.4% | 57,714, 55.8% |
-| die | 9,074,308 um2 | 9,075,035 um2 (the outline at RTL freeze) |
-| IR drop, worst rail | 0.061% (0.74 mV) | 0.048% (0.57 mV), at the 815 and 815 feed points |
+| figure | release 1.0 (run 017) | run 024 | run 025 |
+|---|---|---|---|
+| power at the workload, 84 MHz | 40.0 mW | 31.6 mW | 31.6 mW (goal 35.0) |
+| of which the clock network | 17.26 mW | 9.05 mW | 9.16 mW |
+| power after the 87.5 MHz ECO | 41.6 mW | 32.8 mW, clock 9.42 mW | 32.9 mW, clock 9.53 mW (goal 36.5) |
+| clock buffers, `clk_cell` | 1,957 `sg13g2_buf_16`, 140 `sg13g2_buf_4` from the fix stage, 4 `sg13g2_buf_8` | 1,358 `sg13g2_buf_4`, 601 `sg13g2_buf_8` (56 balancing), 26 `sg13g2_buf_16`, none from the fix stage | not counted |
+| clock buffers, `clk_ring` | 78 `sg13g2_buf_16` | 42 `sg13g2_buf_4`, 10 `sg13g2_buf_8` | not counted |
+| insertion spread, `clk_cell`, slow | 1.505 ns | 1.239 ns | 1.166 ns extracted, 0.837 ns at the tree stage (target 1.0) |
+| worst clock-pin transition, typical | 113.2 ps | 85.8 ps | 87.1 ps |
+| furthest port register from the mean, slow | 0.281 ns | 0.414 ns | 0.292 ns (limit 0.5) |
+| setup, func, slow / fast | +0.098 / +4.297 ns | +0.042 / +4.269 ns | +0.373 / +4.334 ns |
+| hold, func, slow / fast | +0.143 / +0.022 ns | +0.061 / +0.021 ns | +0.022 / +0.027 ns |
+| setup, shift, slow / fast | +10.820 / +15.916 ns | +12.987 / +16.724 ns | +12.960 / +16.675 ns |
+| ECO at 87.5 MHz, setup slow / fast, hold slow / fast | +0.059 / +4.036, +0.143 / +0.022 ns | +0.081 / +4.008, +0.061 / +0.021 ns | +0.072 / +4.073, +0.022 / +0.026 ns |
+| ECO cells touched | 11 of 1,742 | 5 of 1,731 (5 resized, 3 of them also moved) | 4 of 1,724 (4 resized, 2 of them also moved) |
+| placed cells, utilization | 58,073, 56.4% | 57,714, 55.8% | 57,482, 55.7% |
+| die | 9,074,308 um2 | 9,075,035 um2 (the outline at RTL freeze) | 9,075,035 um2 |
+| IR drop, worst rail | 0.061% (0.74 mV) | 0.048% (0.57 mV) | 0.066% (0.79 mV), at the 815 and 815 feed points |
+
+Run 025's figures come from its sign-off reports (`--record`, at commit
+e9541b6 for the base and ca6468d for the ECO, recorded in `runs/signoff.csv`)
+and, for the tree stage, from its log. Its clock buffers were not counted.
 
 Records: `runs/019_power_breakdown.rst`, `runs/020_tree_design.rst`,
 `runs/021_new_base.rst`, `runs/022_gate_balance.rst`,
-`runs/023_port_registers.rst`, `runs/024_closing_round.rst`. The
-specification's floorplan, grid and clock sections and the integration
-notes describe run 024's build.
+`runs/023_port_registers.rst`, `runs/024_closing_round.rst`,
+`runs/025_port_faults.rst`. The specification's floorplan, grid and clock
+sections and the integration notes describe run 024's build, and their
+figures were not yet renewed from run 025.
 
 ## Release 1.0
 
@@ -285,8 +298,9 @@ Open:
   checked at that clock for its data word and the next access only.
 - The twelve runs took 43 s together in one sign-off run on a loaded
   machine (32 to 38 s alone), against the bench's budget of 40 s.
-- The clock structure's target of 1.0 ns of insertion spread at slow is
-  missed (1.086 ns at the tree stage, 1.239 ns extracted, run 024).
+- The clock structure's target of 1.0 ns of insertion spread at slow is met
+  at the tree stage (0.837 ns) but missed on the extracted block (1.166 ns
+  in sign-off, run 025).
 - The gated nets are not clustered into leaves. The builder's H-trees keep
   them, with each end driving about 5 registers from a `sg13g2_buf_4`;
   clustering them before the builder ran made it add 161 balancing buffers
